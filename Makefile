@@ -16,6 +16,7 @@ TOP_RESULTS := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/base
 # The repair stage on the routed top writes the final database as a flow
 # variant of its own
 TOP_FINAL := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco
+TOP_ECO1 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1
 
 # The top reads the partition's views from its placement (CI) or its final database (sign-off)
 PARTITION_VIEWS ?= 6_final
@@ -72,8 +73,12 @@ top-place: partition-abstract
 top-finish: partition-abstract
 	$(TOP_FLOW) finish
 
+# Two passes of the repair stage: the second repairs, on a fresh extraction,
+# what the first one's antenna diodes and reroutes left, and keeps a clean
+# database as it is
 top-eco:
-	$(TOP_FLOW) eco
+	$(TOP_FLOW) eco ECO_VARIANT=eco1
+	$(TOP_FLOW) eco ECO_VARIANT=eco ECO_SOURCE=$(TOP_ECO1)/6_1_fill.odb
 	$(TOP_FLOW) eco_finish
 
 # Hand-off views of the top from its final database: GDS, LEF with the pins'

@@ -40,8 +40,12 @@ proc count_violators {scene file} {
 }
 
 proc report_figures {label} {
+  set ::violators 0
+  set ::worst_hold 1e9
   foreach scene [sta::scenes] {
     set counts [count_violators $scene $::reports/eco_${label}_${scene}_drv.rpt]
+    incr ::violators [expr {[dict get $counts slew] + [dict get $counts capacitance]}]
+    set ::worst_hold [expr {min($::worst_hold, [sta::worst_slack -scene $scene -min])}]
     utl::info FLW 993 [format "ECO %s %s: %d slew, %d capacitance violators, setup %.3f ns, hold %.3f ns" \
       $label $scene [dict get $counts slew] [dict get $counts capacitance] \
       [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
@@ -74,26 +78,39 @@ proc antenna_count {label} {
 set start [clock seconds]
 read_parasitics before
 report_figures before
-utl::info FLW 994 "ECO before: [antenna_count before] nets over an antenna rule"
+set antennas_before [antenna_count before]
+utl::info FLW 994 "ECO before: $antennas_before nets over an antenna rule"
 step_done measure $start
+
+# A second pass of the stage on a clean result has nothing to do: it keeps
+# the database as it came
+if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0} {
+  utl::info FLW 991 "ECO: no slew, capacitance, hold or antenna violation; the database is kept"
+  write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 
 # Snapshot of what repair may change
 remove_fillers
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set masters $inst [[$inst getMaster] getName]
-  dict set locations $inst [$inst getLocation]
-}
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
     expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
   }]]
 }
-set net_signatures [dict create]
-foreach net [$block getNets] {
-  dict set net_signatures [$net getName] [net_pins $net]
+proc take_snapshot {} {
+  set ::masters [dict create]
+  set ::locations [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::masters $inst [[$inst getMaster] getName]
+    dict set ::locations $inst [$inst getLocation]
+  }
+  set ::net_signatures [dict create]
+  foreach net [$::block getNets] {
+    dict set ::net_signatures [$net getName] [net_pins $net]
+  }
 }
+take_snapshot
 
 # Repairs
 # Both repairs find their violations on the extracted parasitics. The cells
@@ -135,6 +152,7 @@ foreach net [$block getNets] {
   }
   set driver [$net getFirstOutput]
   set loads {}
+  set diodes {}
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -144,6 +162,8 @@ foreach net [$block getNets] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
     if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
       lappend loads $iterm
+    } else {
+      lappend diodes $iterm
     }
   }
   if {$worst <= 0.7 || $driver eq "NULL" || ![llength $loads]} {
@@ -151,8 +171,22 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [[lindex $loads 0] getAvgXY] found x1 y1
+  set xm [expr {($x0 + $x1) / 2}]
+  set ym [expr {($y0 + $y1) / 2}]
+  # The global route's diodes lie along the net's old path. Those nearer the
+  # repeater than the driver go with the loads: in run r1 all 33 of one trunk
+  # net stayed on the driver's side, which then ran the old path's full length
+  # to them and left them over the slew limit at ss.
+  set moved 0
+  foreach iterm $diodes {
+    lassign [$iterm getAvgXY] found xd yd
+    if {abs($xd - $x0) + abs($yd - $y0) > abs($xd - $xm) + abs($yd - $ym)} {
+      lappend loads $iterm
+      incr moved
+    }
+  }
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clock_${branch}_repeater_ \
-    -location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]] \
+    -location [list [ord::dbu_to_microns $xm] [ord::dbu_to_microns $ym]] \
     -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   # The new net is a clock net, so that global routing keeps it on the clock
   # layers
@@ -177,8 +211,8 @@ foreach net [$block getNets] {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output_net
   }
-  utl::info FLW 998 [format "ECO: trunk %s at %.2f ns, repeater added, %d delay cells before" \
-    [$net getName] $worst [llength $delays]]
+  utl::info FLW 998 [format "ECO: trunk %s at %.2f ns, repeater added, %d of %d diodes behind it, %d delay cells before" \
+    [$net getName] $worst $moved [llength $diodes] [llength $delays]]
 }
 utl::info FLW 998 "ECO: $trunk_repeaters clock trunk repeaters"
 step_done clock_trunk $start
@@ -222,73 +256,77 @@ report_figures repair_timing
 # Every other placed cell is locked around legalization, so that nothing
 # that keeps its wires moves under them. The flow's global-route hook sets
 # the conb_1 padding and the layer adjustments for what follows.
-set start [clock seconds]
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set changed [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $masters $inst] || [dict get $masters $inst] ne [[$inst getMaster] getName]} {
-    dict set changed $inst 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_and_reroute {label} {
+  set block $::block
+  set start [clock seconds]
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set changed [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::masters $inst] || [dict get $::masters $inst] ne [[$inst getMaster] getName]} {
+      dict set changed $inst 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# The routed top of run t6 came with one tie cell beside a neighbour inside
-# its padding, which check_placement refuses. Freeing the tie cells let
-# legalization move them under their wires (DRT-1010 on 58 nets), so the
-# check runs without the padding, and sign-off's DRC judges those spots.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-foreach inst [$block getInsts] {
-  if {[dict exists $locations $inst] && [dict get $locations $inst] ne [$inst getLocation]} {
-    dict set changed $inst 1
+  # The routed top of run t6 came with one tie cell beside a neighbour inside
+  # its padding, which check_placement refuses. Freeing the tie cells let
+  # legalization move them under their wires (DRT-1010 on 58 nets), so the
+  # check runs without the padding, and sign-off's DRC judges those spots.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  foreach inst [$block getInsts] {
+    if {[dict exists $::locations $inst] && [dict get $::locations $inst] ne [$inst getLocation]} {
+      dict set changed $inst 1
+    }
   }
-}
-utl::info FLW 995 "ECO: [dict size $changed] new, resized or moved cells"
-step_done detailed_placement $start
+  utl::info FLW 995 "ECO $label: [dict size $changed] new, resized or moved cells"
+  step_done ${label}_detailed_placement $start
 
-# Nets to reroute: new nets, nets whose pins changed, and every net of a
-# changed cell
-set start [clock seconds]
-set reroute [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $net_signatures $name] || [dict get $net_signatures $name] ne [net_pins $net]} {
-    dict set reroute $net 1
-  }
-}
-dict for {inst flag} $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+  # Nets to reroute: new nets, nets whose pins changed, and every net of a
+  # changed cell
+  set start [clock seconds]
+  set reroute [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $::net_signatures $name] || [dict get $::net_signatures $name] ne [net_pins $net]} {
       dict set reroute $net 1
     }
   }
-}
-set destroyed 0
-dict for {net flag} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  dict for {inst flag} $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set reroute $net 1
+      }
+    }
   }
-}
-utl::info FLW 996 "ECO: [dict size $reroute] nets to reroute, $destroyed wires removed"
+  set destroyed 0
+  dict for {net flag} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 996 "ECO $label: [dict size $reroute] nets to reroute, $destroyed wires removed"
 
-# Global routing of the nets without wires
-# The incremental reroute (global_route -start_incremental and
-# -end_incremental) had not ended after 18 minutes in the log block's
-# channel, nor after 9 with ten congestion rounds. A plain global route
-# routes only the nets without wires, and detailed routing takes the
-# congestion that is left.
-global_route -congestion_iterations 10 -allow_congestion -verbose
-step_done global_route $start
+  # Global routing of the nets without wires
+  # The incremental reroute (global_route -start_incremental and
+  # -end_incremental) had not ended after 18 minutes in the log block's
+  # channel, nor after 9 with ten congestion rounds. A plain global route
+  # routes only the nets without wires, and detailed routing takes the
+  # congestion that is left.
+  global_route -congestion_iterations 10 -allow_congestion -verbose
+  step_done ${label}_global_route $start
+}
+legalize_and_reroute repair
 
 # Detailed routing, then antenna rounds
 proc route {label} {
@@ -300,25 +338,97 @@ proc route {label} {
   step_done $label $start
 }
 route detailed_route
-# Two rounds: t4 needed two, and on t6 the second and third left the same 11
-# nets, which already carry diodes and which the repair skips (GRT-0243).
-# Taking their diodes out by hand crashed the repair (a segmentation fault
-# in its diode placement), so those nets stay open.
-set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
-for {set round 1} {$round <= $rounds} {incr round} {
-  set count [antenna_count round$round]
-  utl::info FLW 994 "ECO antenna round $round: $count nets over an antenna rule"
-  if {$count == 0} {
-    break
+# Antenna rounds: t4 needed two, and on t6 the second and third left the
+# same 11 nets, which already carry diodes and which the repair skips
+# (GRT-0243). Taking their diodes out by hand crashed the repair (a
+# segmentation fault in its diode placement).
+# The antenna repair reroutes its nets through the same congestion, and
+# without -allow_congestion detailed routing then refuses the guides
+# (DRT-0352). A ratio margin of 30% put in 630 diodes for 37 nets, and the
+# reroute around them left 58.
+proc antenna_rounds {label rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [antenna_count ${label}$round]
+    utl::info FLW 994 "ECO antenna $label $round: $count nets over an antenna rule"
+    if {$count == 0} {
+      return 0
+    }
+    repair_antennas -allow_congestion
+    route ${label}_route$round
   }
-  # The antenna repair reroutes its nets through the same congestion, and
-  # without -allow_congestion detailed routing then refuses the guides
-  # (DRT-0352). A ratio margin of 30% put in 630 diodes for 37 nets, and the
-  # reroute around them left 58.
-  repair_antennas -allow_congestion
-  route antenna_route$round
+  set count [antenna_count ${label}_end]
+  utl::info FLW 994 "ECO antenna $label end: $count nets over an antenna rule"
+  return $count
 }
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 2}]
+set left [antenna_rounds round $rounds]
 
+# Gates that the antenna repair cannot protect
+# Each (net, pin) that a check_antennas report marks VIOLATED
+proc antenna_gates {file} {
+  set pairs {}
+  set net ""
+  set pin ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $stream
+        utl::error FLW 990 "ECO: VIOLATED outside a net and pin in $file: $line"
+      }
+      if {[lsearch -exact $pairs [list $net $pin]] < 0} {
+        lappend pairs [list $net $pin]
+      }
+    }
+  }
+  close $stream
+  return $pairs
+}
+# Nets that keep a violation after the rounds already carry diodes, and the
+# repair skips them (GRT-0243; r1 left busy[19] at a side-area ratio of 1,108
+# on met1 against 400). A buf_16 in front of each violating gate puts its
+# larger gate (1.485 um2, against 0.159 to 0.248 for buf_1 to buf_4) at the
+# end of the long wire, which lowers the ratio of that wire by the same
+# factor, and the gate itself hangs on a short new net.
+if {$left > 0} {
+  set start [clock seconds]
+  set pairs [antenna_gates $::reports/eco_round_end_antennas.log]
+  set nets [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
+  if {[llength $nets] != $left} {
+    utl::warn FLW 989 "ECO: the antenna report names [llength $nets] nets, the check counted $left"
+  }
+  take_snapshot
+  set buffers 0
+  foreach pair $pairs {
+    lassign $pair net_name pin_name
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 988 "ECO: antenna report pin $pin_name not found"
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "sky130_fd_sc_hd__diode_2"} {
+      utl::warn FLW 987 "ECO: antenna violation at diode $pin_name on $net_name, left to the check"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name antenna_buffer_ \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    utl::info FLW 986 "ECO: buf_16 in front of $pin_name ([$master getName]) on $net_name"
+    incr buffers
+  }
+  step_done antenna_buffers $start
+  if {$buffers > 0} {
+    legalize_and_reroute antenna_buffers
+    route antenna_buffer_route
+    set left [antenna_rounds buffered 1]
+  }
+}
 write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 
 # Fill and supplies
