@@ -82,10 +82,45 @@ set antennas_before [antenna_count before]
 utl::info FLW 994 "ECO before: $antennas_before nets over an antenna rule"
 step_done measure $start
 
+# Scheduled clock groups on the extracted routes
+# The schedule of the global route (global_route_post.tcl) ran on estimated
+# wires, and in run r1 the bg_sram group came out of routing and this stage
+# 0.017 ns outside its window at ss (-1.267 to -1.187 ns against -1.00 within
+# 0.25). Here each branch of a group whose mean lies further from its target
+# at ss than 0.6 of a delay cell gets delay cells added or taken away, as the
+# schedule's rounds do, and no other branch changes. The offsets are taken
+# against the flat mean with the partitions' trees from their timing views.
+source [file join [file dirname [info script]] clock_procs.tcl]
+clock_state_from_db
+set ::clock_routed 1
+set start [clock seconds]
+set means [branch_means $::clock_sinks]
+set flat [flat_mean $means slow $::clock_sinks]
+set group_changes [dict create]
+foreach branch $::clock_branch_names {
+  if {[string match partition* $branch] || ![dict exists $::clock_schedule [regsub {\d+$} $branch {}]]} {
+    continue
+  }
+  set offset [expr {[dict get $means slow $branch] - $flat}]
+  set need [expr {[branch_target $branch ss_100C_1v60] - $offset}]
+  set count [expr {round($need / $::clock_cell_delay)}]
+  if {!$count || abs($need) <= 0.6 * $::clock_cell_delay} {
+    set count 0
+  } elseif {$count < 0} {
+    set count [expr {max($count, -[llength [dict get $::clock_chains $branch]])}]
+  }
+  if {$count} {
+    dict set group_changes $branch $count
+  }
+  utl::info FLW 985 [format "ECO clock group %s: offset %+.3f ns at ss from the flat mean %.3f, target %+.3f, %+d delay cells" \
+    $branch $offset $flat [branch_target $branch ss_100C_1v60] $count]
+}
+step_done clock_groups $start
+
 # A second pass of the stage on a clean result has nothing to do: it keeps
 # the database as it came
-if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0} {
-  utl::info FLW 991 "ECO: no slew, capacitance, hold or antenna violation; the database is kept"
+if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0 && ![dict size $group_changes]} {
+  utl::info FLW 991 "ECO: no slew, capacitance, hold, antenna or clock group change; the database is kept"
   write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -111,6 +146,42 @@ proc take_snapshot {} {
   }
 }
 take_snapshot
+
+# A delay cell taken out by hand: remove_buffers on the routed top took out
+# other buffers too and left wires that detailed routing refused (DRT-1010).
+proc bypass_cell {cell} {
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+}
+
+# The clock group changes found above. A cell put in by the resizer (insert_buffer)
+# drives a signal net, which is made a clock net, so that global routing keeps
+# it on the clock layers.
+dict for {branch count} $group_changes {
+  if {$count > 0} {
+    change_delay $branch $count
+    set cell [lindex [dict get $::clock_chains $branch] end]
+    foreach pin {A X} {
+      [[$cell findITerm $pin] getNet] setSigType CLOCK
+    }
+  } else {
+    for {set step 0} {$step < -$count} {incr step} {
+      set cells [dict get $::clock_chains $branch]
+      bypass_cell [lindex $cells end]
+      dict set ::clock_chains $branch [lrange $cells 0 end-1]
+    }
+  }
+  utl::info FLW 984 [format "ECO clock group %s: %+d delay cells, %d now" $branch $count \
+    [llength [dict get $::clock_chains $branch]]]
+}
 
 # Repairs
 # Both repairs find their violations on the extracted parasitics. The cells
@@ -196,20 +267,8 @@ foreach net [$block getNets] {
   set delays [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[regexp "^clock_${branch}_delay\\d+(_\\d+)?\$" [$inst getName]] ? [$inst getName] : [continue]}
   }]]
-  # The cell is bypassed by hand: remove_buffers on the routed top took out
-  # other buffers too and left wires that detailed routing refused (DRT-1010).
   if {[llength $delays]} {
-    set cell [$block findInst [lindex $delays end]]
-    set input_net [[$cell findITerm A] getNet]
-    set output_net [[$cell findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output_net
+    bypass_cell [$block findInst [lindex $delays end]]
   }
   utl::info FLW 998 [format "ECO: trunk %s at %.2f ns, repeater added, %d of %d diodes behind it, %d delay cells before" \
     [$net getName] $worst $moved [llength $diodes] [llength $delays]]
