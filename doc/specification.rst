@@ -468,7 +468,8 @@ The top's tree is a trunk with taps. The ``clk_core`` pin is in the middle of th
 mux, which drives the tap's trunk wire, with a repeater only where the wire would load a stage
 with more than 0.42 pF (about 1.9 mm of met3). Clock nets route on met3 and met4 where the router keeps them there,
 and the repair stage on the routed top adds a repeater halfway along any trunk net that still reaches 0.7 ns at ss,
-taking a delay cell from its tap in return. Below the trunk a tap has two levels:
+taking a delay cell from its tap in return; the net's antenna diodes nearer the repeater than the driver go with the
+loads. Below the trunk a tap has two levels:
 one buffer, moved from the middle of its loads up to 300 um towards the root, which drives at most 0.32 pF, and the
 leaf buffers, which drive at most 0.12 pF each so that clock-pin edges stay under the 150 ps that sign-off allows at
 tt. Leaf wire is counted at 1.3 times its estimate, because routed leaves came out 1.2 to 1.6 times longer, and a tap
@@ -490,7 +491,8 @@ drives light loads, and the others next to the tap, because cells stacked at the
 and each one's wire made it slower by a third. A partition's cells all stay at the root. The latest tap sets the flat
 mean, and every other tap waits for it. The schedule is set at the tree step on placement estimates, again after
 legalization, and in one more round on the global routes, where single taps came out up to 0.5 ns later than
-estimated. The root cells need about 2,100 um2 next to the pin, and a 120 x 60 um area there is kept free of other
+estimated. The repair stage on the routed top sets the two groups once more on the extracted routes: a group tap whose
+mean lies more than 0.6 of a delay cell from its target at ss gains or loses delay cells, and no other tap changes. The root cells need about 2,100 um2 next to the pin, and a 120 x 60 um area there is kept free of other
 cells at placement, so that legalization does not spread them.
 
 The budget is for the late clock at ss, with the 5% derate. From the Liberty tables, a ``clkbuf_16`` takes about
