@@ -1,11 +1,11 @@
 Bedale-CTP design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and
-the plan. Each finding was shown with a failing case, and the plan was fixed before the specification was written.
-A second reading of the plan and the requirements added five more cases (R9 to R13), and a review of the top's clock
-trunk and its budget seven more (R14 to R20). The bench runs named below are runs of the top-level testbench
-(``+test=NAME``), and the results of each are in the run records.
+The plan was checked against the requirements before design work. Each finding below was shown with a failing case,
+and the plan was fixed before the specification was written. A second reading of the plan and the requirements added
+five more cases (R9 to R13), and a check of the top's clock trunk and its budget seven more (R14 to R20). The bench
+runs named below are tests of the top-level testbench (``+test=NAME``), and the whole bench passed in the top's
+sign-off of run r1.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +78,9 @@ trunk and its budget seven more (R14 to R20). The bench runs named below are run
      - medium
      - No offset on the loop. It closes in the RTL with the veto computed ahead for both outcomes. The scheduled groups
        are the early macro clocks only.
-     - placed timing of the partition at ss (run records), and the offset schedule of ``scripts/clock_report.tcl`` on
-       the routed top of run t3: ``bg_sram`` meets its targets at ss and ff, ``log_sram`` misses them (open item).
+     - placed timing of the partition at ss (runs p1 to p4), and the offset schedule of ``scripts/clock_report.tcl``
+       on the routed top. In run t3 ``bg_sram`` met its targets at ss and ff and ``log_sram`` missed them. In run r1
+       ``log_sram`` meets them and ``bg_sram`` misses its ss target by 0.017 ns (open item).
    * - R9
      - A macro clocked 1.5 ns early starts its next access 1.5 ns before its capture register samples, and its model
        makes the read data unknown 1 ns after that edge, so the capture takes corrupted data. The Liberty view has no
@@ -128,19 +129,21 @@ trunk and its budget seven more (R14 to R20). The bench runs named below are run
      - The budget in the specification (*Clock tree and scheduled skew*) is rebuilt from the tables with input edges.
        Stage loads are cut (tap buffers 0.32 pF, leaves 0.12 pF), and the far taps' trunks carry no more than one
        repeater. The limit of 3.5 ns stays open where the measured figure misses it.
-     - own check ``clock-bedale_ctp-ss`` (flat insertion at every sink) on the routed top, run t4.
+     - own check ``clock-bedale_ctp-ss_100C_1v60`` (flat insertion at every sink) on the routed top. It failed in run t4
+       (3.620 ns) and in run r1 (3.862 ns), and stays an open item.
    * - R15
      - Leaves of 0.18 pF give clock-pin edges of 0.195 ns at tt, against sign-off's 150 ps.
      - high
      - Leaves take 0.12 pF at most (0.137 ns at tt).
-     - sign-off's clocks check (clock-pin slew at tt) on the routed top, run t4.
+     - sign-off's clocks check (clock-pin slew at tt) on the routed top. Run t4 left 17 clock pins over 150 ps, and
+       in run r1 every clock pin is within it.
    * - R16
      - The schedule timed each partition from its view's latest flop at an ideal pin edge, while the top delivers a
        0.5 to 0.6 ns edge, so the partitions' real mean was 0.15 to 0.2 ns later than the schedule's.
      - medium
      - The schedule uses the mean of the view's earliest and latest flop. The views are written with no driving cell on
        the clock pin, and the top's flat timing, which reads the partitions' own netlists, is the judge.
-     - own check ``flat-bedale_ctp`` and ``clock-bedale_ctp`` (flat, both netlists), run t4.
+     - own checks ``flat-timing-*`` and ``clock-bedale_ctp-*`` (flat, both netlists), run t4.
    * - R17
      - A bunch-group row of two banks spans about 670 um and needs two levels, so its tap takes 2.27 ns and forces the
        mean to 3.27 ns or later.
@@ -172,8 +175,8 @@ Verification notes
 Sign-off's mutation check runs the testbench on single-bit changes drawn from the RTL of each level. A mutant that no
 run catches gets a better test. The mutants below are still left, and for each we give the reason. Each reason is an
 argument, not a proof, because sign-off's formal check could not decide these mutants in its time. Most of them rest
-on the way the top drives the partition: the partition alone, with free inputs, could show them, but not in its
-place in ``bedale_ctp``.
+on the way the top drives the partition. The partition alone, with free inputs, could show them, but in its place in
+``bedale_ctp`` it cannot.
 
 .. list-table::
    :header-rows: 1
@@ -204,14 +207,14 @@ place in ``bedale_ctp``.
        the accept counter, and both differ from the design only after 65,536 accepts. Every accept writes a log
        record, and the readout takes one record per 64 ns, so the partition accepts at most one crossing in 2.56.
        That is about 168,000 crossings, or 4.2 ms of simulated time. A trial run of that length took about 15 s of
-       simulation on its own, against 40 s for all runs together, so it is not part of the bench. The counter
+       simulation on its own, against 39 s for the whole bench in run f1, so it is not part of the bench. The counter
        is a long counter in the sense of sign-off's bars.
    * - top
      - CLK inverted at the clock gate of register 9 (input mask of type 3) of partition 4
      - The gate's latch then follows the enable while ``clk_core`` is high, and the gated clock rises at the
        falling edge inside the cycle of the write strobe. The register loads the same data, because the partition
        holds the write data for that whole cycle, but half a cycle early, so its readers see the word one edge
-       earlier, at the same edge as the word before it. The crossing at which a register write lands is left free
+       earlier, at the same edge as the word before it. The crossing at which a register write lands is not fixed
        by the specification (*Bedale-CTP specification*, *Configuration*), and the model keeps every allowed
        crossing, so the earlier edge is one of the allowed outcomes.
    * - top

@@ -1,9 +1,9 @@
 Bedale-CTP interface
 ====================
 
-This document lists what is seen at the ports and registers of ``bedale_ctp``. The cycle timing and the rules behind
-each field are in *Bedale-CTP specification*. Times ``T(n) + k`` count core cycles from the edge at which crossing
-``n`` is sampled.
+A host, the links and the readout see ``bedale_ctp`` through the ports and registers below. The cycle timing and the
+rules behind each field are in *Bedale-CTP specification*. Times ``T(n) + k`` count core cycles from the edge at which
+crossing ``n`` is sampled.
 
 Ports
 -----
@@ -94,16 +94,16 @@ offset          name           access  fields
 0x00 to 0x05    XBAR           R/W     crossbar selects, packed: select ``i`` is bits ``6i+5 : 6i`` of the 96-bit
                                        value {XBAR[5], ..., XBAR[0]}
 0x06 to 0x0D    INPUT_MASK     R/W     type ``t`` at 0x06 + ``t``: 16-bit mask over the crossbar outputs
-0x0E to 0x15    PRESCALE       R/W     type ``t`` at 0x0E + ``t``: 16-bit prescale value, 0 disables the type;
-                                       a write clears the type's counter
+0x0E to 0x15    PRESCALE       R/W     type ``t`` at 0x0E + ``t``: 16-bit prescale value, 0 disables the type.
+                                       A write clears the type's counter.
 0x16 to 0x19    BG_MASK        R/W     0x16 + ``j``: [7:0] type 2j, [15:8] type 2j+1, masks over the bunch-group
                                        byte
 0x1A            CONTROL        R/W     [0] enable, [7:4] link mask, [15:8] deadtime in crossings
 0x1B            BUSY_MASK_LO   R/W     mask over link_busy[15:0]
 0x1C            BUSY_MASK_HI   R/W     mask over link_busy[31:16]
-0x1D            BUCKET_SIZE    R/W     [7:0] bucket 0, [15:8] bucket 1; 0 disables the bucket
-0x1E            BUCKET0_LEAK   R/W     leak period of bucket 0 in crossings, 0 never leaks; a write restarts its
-                                       leak counter
+0x1D            BUCKET_SIZE    R/W     [7:0] bucket 0, [15:8] bucket 1. A size of 0 disables the bucket.
+0x1E            BUCKET0_LEAK   R/W     leak period of bucket 0 in crossings, 0 never leaks. A write restarts its
+                                       leak counter.
 0x1F            BUCKET1_LEAK   R/W     the same for bucket 1
 0x20            ACCEPT_LO      R       accept count bits 15:0
 0x21            ACCEPT_HI      R       accept count bits 31:16
@@ -116,17 +116,17 @@ Where requests meet
 =====================================================  =========================================================
 requests                                               outcome
 =====================================================  =========================================================
-table write and table read for a crossing              never on one edge (separate macro cycles); which crossing
-                                                       first uses the new entry is free
-register write and a decision that uses the register   the order is free
+table write and table read for a crossing              never on one edge (separate macro cycles). Which crossing
+                                                       first uses the new entry is not specified.
+register write and a decision that uses the register   either order
 two commands due in one crossing, slot 0 free          the first in slot 0, the second in slot 1
 two commands due in one crossing, accept in slot 0     the first in slot 1, the second in the next crossing's
                                                        first free slot, late flag set
-accept and command in slot 0                           the accept; the command moves to slot 1
-command written a few crossings before its BCID        this crossing or one orbit later (free)
+accept and command in slot 0                           the accept, and the command moves to slot 1
+command written a few crossings before its BCID        this crossing or one orbit later (not specified)
 push to a full queue                                   refused, status queue full, the queue is unchanged
-log fill at threshold and an accept in flight          the accept is logged; the log never exceeds 511
-rst_core_n in mid-packet                               the packet is lost without an answer; a waiting answer
-                                                       is dropped
-rst_core_n or rst_ro_n in mid-readout                  as listed under Resets in the specification
+log fill at threshold and an accept in flight          the accept is logged, and the log never exceeds 511
+rst_core_n in mid-packet                               the packet is lost without an answer, and a waiting
+                                                       answer is dropped
+rst_core_n or rst_ro_n in mid-readout                  as listed in *Bedale-CTP specification*, *Resets*
 =====================================================  =========================================================

@@ -9,7 +9,7 @@ clock. Configuration arrives as packets on a 16-bit stream and is answered on a 
 
 The design is built in sky130hd as two levels: ``ctp_partition``, a hardened block placed once for each partition,
 and the top ``bedale_ctp``, which holds the input stage, the bunch-group table, the arbiter, the log and the
-configuration unit. The parameter ``PARTITIONS`` (6 to 10, default 8) sets the number of partitions. Every format in
+configuration unit. The parameter ``PARTITIONS`` (6 to 10, default 7) sets the number of partitions. Every format in
 this document is laid out for 10 partitions, so the formats and the throughput do not depend on ``PARTITIONS``.
 
 The ports and registers are listed in *Bedale-CTP interface*. This document explains how the design works and fixes
@@ -89,8 +89,8 @@ each macro is used, shared between the two cycles of a crossing.
   so reads run at one per three crossings.
 * In scan shift, ``scan_en`` holds the macro chip selects off, so shifting never writes the table.
 
-A read and a write never meet on one edge. Which crossing first uses a rewritten entry is not specified (the order
-is free), so a host changes entries that are in use only while the affected trigger types are disabled.
+A read and a write never meet on one edge. Which crossing first uses a rewritten entry is not specified, so a host
+changes entries that are in use only while the affected trigger types are disabled.
 
 ``rst_core_n`` leaves the whole table undefined, because the macro's inputs can change inside its setup and hold window
 when the reset is asserted. The host must reload the table after every core reset before it enables any trigger type.
@@ -181,7 +181,7 @@ BCID or the flag for the next free slot.
 Accepts therefore take priority, and an accept can delay a command by one slot. For example, with commands A and B due
 at BCID 100, C due at 101 and an accept in crossing 100, A leaves in slot 1 of crossing 100, B in slot 0 of crossing
 101 (late), and C in slot 1 of crossing 101. Whether a command written within a few crossings before its BCID leaves
-in that crossing or one orbit later is not specified (the order is free).
+in that crossing or one orbit later is not specified.
 
 A command is queued by writing ``CMD_TIME`` and then ``CMD_PUSH``. A BCID above 3563 without the flag is refused with
 the status *bad value*, because no crossing has it. A push to a full queue is refused with the status *queue full*.
@@ -204,10 +204,10 @@ bits         field
 ===========  ====================================================================
 
 Fields of absent partitions are zero. The log holds 512 records in four ``ctp_sram_512x32`` banks, bank ``k`` holding
-record bits ``32k + 31 : 32k``. The banks share port 0 between the two cycles of a crossing: one cycle writes the
-record of a crossing, the other reads the oldest record for the drain. The record of crossing ``n`` is assembled from
-the S4 outputs at T(n) + 6 and written into the banks at T(n) + 7. Drain reads are clocked into the banks at the
-other edges, and the fill drops at the edge that clocks a drain read into the macros. The drain counts one read in flight
+record bits ``32k + 31 : 32k``. The banks share port 0 between the two cycles of a crossing. One cycle writes the record
+of a crossing, and the other reads the oldest record for the drain. The record of crossing ``n`` is assembled from the
+S4 outputs at T(n) + 6 and written into the banks at T(n) + 7. Drain reads are clocked into the banks at the other
+edges, and the fill drops at the edge that clocks a drain read into the macros. The drain counts one read in flight
 against the FIFO's room.
 
 The fill is the number of records written and not yet drained. A record counts from T(n) + 6 until the drain reads
@@ -230,10 +230,10 @@ a four-word output shift register and sends it as four 32-bit words, word 0 (rec
 
 FIFO depth
   The readout needs a new record every 4 ``clk_ro`` cycles (64 ns). From the pop that frees an entry to the next
-  record being visible on the read side takes about 135 ns: two ``clk_ro`` cycles to move the read pointer across,
-  up to one crossing to reach a drain slot, three core cycles of read and capture, and four ``clk_ro`` cycles to move
-  the write pointer across (see *Resets*). Two records in flight behind the output register cover 128 ns, so four
-  entries give the readout its full rate with margin.
+  record being visible on the read side takes about 180 ns. The read pointer takes four core cycles (50 ns) to cross,
+  the drain waits up to one crossing (25 ns) for its slot, read and capture take three core cycles (37 ns), and the
+  write pointer takes four ``clk_ro`` cycles (64 ns) to cross back (see *Resets*). The other three entries and the
+  output register hold 256 ns of readout in the meantime, so four entries give the readout its full rate.
 
 Configuration
 -------------
@@ -329,7 +329,7 @@ ranges is valid, and an address without a register reads 0 and ignores writes. A
 an absent partition, is a bad address. The registers are listed in *Bedale-CTP interface*.
 
 Configuration changes take effect at a crossing boundary that the host cannot choose, so the order of a register write
-against a decision is free. Counters and status read while triggers run show some recent value.
+against a decision is not specified. Counters and status read while triggers run show some recent value.
 
 Configuration registers are clocked through ``ctp_clock_gate`` cells enabled by their write strobes, one gate per
 16-bit register. Each gate is also held open while ``rst_core_n`` is asserted, so that its register clears at a clock
@@ -380,9 +380,9 @@ Test
 ``scan_clk`` and the reset synchronizers are bypassed. ``scan_en`` selects shift. Scan capture is not a signed-off
 mode.
 
-The flow replaces flops by scan flops and stitches the chains by location after global placement. Each partition has
-one chain of its own through its 865 flops. The top has eight chains, from ``scan_in[c]`` to ``scan_out[c]``, and each
-clock gets chains of its own, so no chain needs a lockup latch.
+The flow replaces flops by scan flops and stitches the chains by location after global placement. Each partition has one
+chain of its own through all its flops (865 in run p1). The top has eight chains, from ``scan_in[c]`` to
+``scan_out[c]``, and each clock gets chains of its own, so no chain needs a lockup latch.
 
 =======  ============  ===========================================================================================
 chains   clock         contents
@@ -423,7 +423,8 @@ partition, 3,500 cells at 12 um2   about 305 x 305 um at 45%   0.093 mm2
 
 With eight partitions and about 6,000 cells of its own, the top holds 2.77 mm2 of macros, blocks and cells, so its core
 is about 6.2 mm2, or 3,050 x 2,030 um at 1.5:1. The outlines are fixed from the synthesized area at RTL freeze, and the
-flow derives them from the netlist, so these figures are the plan's and the measured ones are in the run records.
+flow derives them from the netlist, so these figures are estimates. Run t1 measured a core of 3133.06 x 2080.80 um at
+eight partitions.
 
 The floorplan follows the data flow from west to east.
 
@@ -444,10 +445,10 @@ chip select, write enable and high address pins on the left face (met3). Port 1,
 right faces. Each 2 x 2 block is therefore mirrored so that every port-0 pin faces the channel inside the block: upper
 left FN, upper right N, lower left S and lower right FS. The channel is 60 um between the columns and 80 um between the
 rows of the bunch-group block, holds the capture registers, and opens towards the logic that the block serves. The log
-block's row channel is 140 um, because it also carries the read data of all four banks to the FIFO and their write
-data, and at 80 um these nets detoured through it at two to four times their length (run t4). Each block keeps a strip of at
-least 20 um to the core edge for the port-1 tie-offs, blocked for placement except for the tie cells, and the channels
-get partial placement blockages so that the placer does not fill their mouths.
+block's row channel is 140 um, because it also carries the read data of all four banks to the FIFO and their write data,
+and at 80 um these nets routed at two to four times their bounding box (run t4). Each block keeps a strip of at least 20
+um to the core edge for the port-1 tie-offs, blocked for placement except for the tie cells, and the channels get
+partial placement blockages so that the placer does not fill their mouths.
 
 Each partition block has all its signal pins on its south edge, in a fixed order. The upper row is placed in N and the
 lower row mirrored (FS), so both rows present their pins to the channel between them, which carries ``trig_in``,
@@ -459,22 +460,22 @@ Clock tree and scheduled skew
 -----------------------------
 
 Each level builds its own ``clk_core`` tree. The partition's tree is kept short, and the top delivers the partition's
-clock pin early by its insertion delay, so that the flat insertion delay stays within 3.5 ns at every
-sink and the skew within 0.6 ns outside the scheduled groups. Flat timing across both levels is measured by our own
-script from each level's final netlist and parasitics.
+clock pin early by its insertion delay. The flat insertion delay must stay within 3.5 ns at every sink and the skew
+within 0.6 ns outside the scheduled groups. Run r1 misses both at ss, with 3.862 ns at the latest sink and 0.925 ns of
+skew. Flat timing across both levels is measured by our own script from each level's final netlist and parasitics.
 
 The top's tree is a trunk with taps. The ``clk_core`` pin is in the middle of the north edge, and the test clock mux
 (``mux2_8``) stands next to it. Every ``clk_core`` sink hangs on a tap, and each tap has a ``clkbuf_16`` driver at the
-mux, which drives the tap's trunk wire, with a repeater only where the wire would load a stage
-with more than 0.42 pF (about 1.9 mm of met3). Clock nets route on met3 and met4 where the router keeps them there,
-and the repair stage on the routed top adds a repeater halfway along any trunk net that still reaches 0.7 ns at ss,
-taking a delay cell from its tap in return; the net's antenna diodes nearer the repeater than the driver go with the
-loads. Below the trunk a tap has two levels:
-one buffer, moved from the middle of its loads up to 300 um towards the root, which drives at most 0.32 pF, and the
-leaf buffers, which drive at most 0.12 pF each so that clock-pin edges stay under the 150 ps that sign-off allows at
-tt. Leaf wire is counted at 1.3 times its estimate, because routed leaves came out 1.2 to 1.6 times longer, and a tap
-of a single level moves its buffer only as far as the leaf load allows. A register tap is cut until its leaf buffers
-fit under one tap buffer, so that no tap needs a third level. The taps are:
+mux, which drives the tap's trunk wire, with a repeater only where the wire would load a stage with more than 0.42 pF
+(about 1.9 mm of met3). Clock nets route on met3 and met4 where the router keeps them there, and the repair stage on the
+routed top adds a repeater halfway along any trunk net that still reaches 0.7 ns at ss, and takes a delay cell from its
+tap in return. The net's antenna diodes that lie nearer the repeater than the driver are moved to the repeater's output
+together with the loads. Below the trunk a tap has two levels. The tap buffer, moved from the middle of its loads up to
+300 um towards the root, drives at most 0.32 pF, and the leaf buffers drive at most 0.12 pF each so that clock-pin edges
+stay under the 150 ps that sign-off allows at tt. Leaf wire is counted at 1.3 times its estimate, because a routed leaf
+of run t4 came out at 1.58 times its estimate with its antenna diodes, and a tap of a single level moves its buffer only
+as far as the leaf load allows. A register tap is cut until its leaf buffers fit under one tap buffer, so that no tap
+needs a third level. The taps are:
 
 ===================  ========================================================================================
 taps                 sinks
@@ -488,12 +489,13 @@ register taps        the top's registers, cut by region into taps of at most eig
 
 Delay cells (``clkbuf_2``, about 0.2 ns each at ss) set each tap's time. The first stands at the root, so that the mux
 drives light loads, and the others next to the tap, because cells stacked at the root were spread out by legalization
-and each one's wire made it slower by a third. A partition's cells all stay at the root. The latest tap sets the flat
-mean, and every other tap waits for it. The schedule is set at the tree step on placement estimates, again after
-legalization, and in one more round on the global routes, where single taps came out up to 0.5 ns later than
-estimated. The repair stage on the routed top sets the two groups once more on the extracted routes: a group tap whose
-mean lies more than 0.6 of a delay cell from its target at ss gains or loses delay cells, and no other tap changes. The root cells need about 2,100 um2 next to the pin, and a 120 x 60 um area there is kept free of other
-cells at placement, so that legalization does not spread them.
+and each one's wire made it slower by a third (run t4). A partition's cells all stay at the root. The latest tap sets
+the flat mean, and every other tap waits for it. The schedule is set at the tree step on placement estimates, again
+after legalization, and in one more round on the global routes, where single taps came out up to 0.5 ns later than
+estimated (run t4). The repair stage on the routed top sets the two groups once more on the extracted routes. A group
+tap whose mean lies more than 0.6 of a delay cell from its target at ss gains or loses delay cells, and no other tap
+changes. The root cells need about 2,100 um2 next to the pin (run t6), and a 120 x 60 um area there is kept free of
+other cells at placement, so that legalization does not spread them.
 
 The budget is for the late clock at ss, with the 5% derate. From the Liberty tables, a ``clkbuf_16`` takes about
 0.3 ns plus 1.0 ns per pF, and each nanosecond of input edge adds about 0.4 ns to the next stage. A millimetre of met3
@@ -529,10 +531,10 @@ The capture registers must be in their macro's group. The macro model sets its r
 rising edge, and the bunch-group macros are clocked every cycle, so a capture register clocked later than its macro by
 more than that hold time would take corrupted data. The Liberty view has only a falling-edge arc on the read data and
 does not show this, so the read-data hold against the macro's next rising edge is measured by our own script on the
-final layout at ss and ff. With the capture registers in the group the half-cycle read path is unaffected by the offset,
-and the offset moves the whole read pipeline earlier: the paths out of the capture registers gain it, and the macro
-inputs, whose registers stay at the mean, capture earlier, which costs setup margin that those short paths have in
-plenty and adds hold margin.
+final layout at ss and ff. With the capture registers in the group, the half-cycle read path is unaffected by the
+offset, and the whole read pipeline moves earlier. The paths out of the capture registers gain the offset. The macro
+inputs, whose registers stay at the mean, are captured earlier, which costs setup margin that those short paths have
+in plenty and adds hold margin.
 
 The targets of each group at ss and at ff are set from the placed timing, are at most 1.5 ns from the register
 mean, and must be met within 0.25 ns at both corners. They are offsets of the group's mean clock arrival from the flat
@@ -548,18 +550,18 @@ group          ss          ff
 The bunch-group table sits near the clock pin, so its branch can run a full nanosecond ahead. The log block lies in the
 corner furthest from the pin, and its branch reaches it only about 0.3 ns ahead of the registers' tree. A larger log
 target would hold every other branch back by a delay cell, which the insertion limit cannot afford. A branch shrinks at
-ff with the tree, to about 0.4 of its ss offset. East port registers take no offset. The accept loop closes in the
-RTL with several nanoseconds of slack, so no group is planned on it. A late group would cost hold buffers on its short
-inputs at ff against the budget of 8% of the standard-cell area.
+ff with the tree, to about 0.4 of its ss offset. East port registers take no offset. The accept loop closes inside the
+partition, whose worst setup slack at ss is +2.046 ns (run p4), so no group is planned on it. A late group would cost
+hold buffers on its short inputs at ff against the budget of 8% of the standard-cell area.
 
-The partition's tree is built by our own script ahead of the tree step, with two ``clkbuf_16`` levels above a free
-flop. Six root buffers stand next to the clock pin, which stays in the middle of the south edge, where it faces the
-top's channel and trunk in both rows of partitions. Each root drives a trunk on met3 and met4 to the leaf buffers or
-clock gates of one region, and each leaf buffer stands in the middle of its flops. A clock gate (``sdlclkp_4``) stays
-where the placer put it, next to its enable logic, and drives one ``clkbuf_16`` beside it, which drives the gate's 16
-flops. The 509 gated flops, of 865, are therefore one stage deeper than the free ones. Moved next to their flops, the
-gates left a weak enable driver across the block, which cost the gating checks 0.9 ns at ss. Clock nets take twice the
-width and spacing on met3 and met4.
+The partition's tree is built by our own script ahead of the tree step, with two ``clkbuf_16`` levels above a free flop.
+Six root buffers stand next to the clock pin, which stays in the middle of the south edge, where it faces the top's
+channel and trunk in both rows of partitions. Each root drives a trunk on met3 and met4 to the leaf buffers or clock
+gates of one region, and each leaf buffer stands in the middle of its flops. A clock gate (``sdlclkp_4``) stays where
+the placer put it, next to its enable logic, and drives one ``clkbuf_16`` beside it, which drives the gate's 16 flops.
+The 509 gated flops, of 865, are therefore one stage deeper than the free ones. With the gates moved next to their
+flops, a weak enable driver reached across the block, and setup slack at global route fell from +2.06 to +0.33 ns at ss
+on a gating check (run p4). Clock nets take twice the width and spacing on met3 and met4.
 
 The limits are loads of pins and estimated wire (0.22 fF per micron). The delays are those of the routed partition at
 ss with the late derate (run p4), where the clock pin's own net adds 0.19 ns behind the ``buf_4`` that the sign-off
@@ -576,19 +578,19 @@ gate buffer                ``clkbuf_16``   0.12 pF      0.29 to 0.32 ns
 =========================  ==============  ===========  ======================
 
 The leaf limit comes from sign-off's limit of 150 ps on every clock pin's edge at tt. A ``clkbuf_16`` edge there takes
-about 24 ps plus 0.96 ps per fF of load, which reaches 150 ps at 0.13 pF, and the limit of 0.12 pF gave 123 ps at
-worst after routing. A gate cannot drive its own flops, because ``sdlclkp_4`` reaches 150 ps at 0.047 pF, and a gate's
-16 flops with their wire load it with 0.06 to 0.09 pF.
+about 24 ps plus 0.96 ps per fF of load, which reaches 150 ps at 0.13 pF, and the limit of 0.12 pF gave 123 ps at worst
+after routing (run p4). A gate cannot drive its own flops, because ``sdlclkp_4`` reaches 150 ps at 0.047 pF, and a
+gate's 16 flops with their wire load it with 0.06 to 0.09 pF.
 
 The roots drive only buffer and gate inputs, so the edge limit does not bind them, and the clock pin sets their number
 instead. Each root adds 7.5 fF to the pin's net, which the top drives (a ``buf_4`` in the sign-off constraints). With
 every root cut at one limit, the placed partition's late mean insertion at ss was 1.36, 1.22, 1.28 and 1.39 ns with 2,
-4, 8 and 11 roots. The gates' roots are lighter, so that the gated flops catch up a part of their extra stage: two roots
+4, 8 and 11 roots. The gates' roots are lighter, so that the gated flops catch up a part of their extra stage. Two roots
 of leaf buffers and four of gates gave a mean of 1.25 ns with a spread of 0.27 ns at placement, where four shared roots
 gave 1.22 ns with a spread of 0.44 ns.
 
-Routed, the tree has a mean insertion of 1.16 ns at ss in sign-off's terms and a skew of 0.26 ns, and the slow timing
-view gives the top 0.71 to 0.97 ns from the clock pin to the flops.
+Routed in run p4, the tree has a mean insertion of 1.16 ns at ss in sign-off's terms and a skew of 0.26 ns, and the slow
+timing view gives the top 0.71 to 0.97 ns from the clock pin to the flops.
 
 Power
 -----
@@ -603,5 +605,5 @@ Size
 ----
 
 The partition block is estimated at 3,500 cells and the top's own logic at 6,000, about 34,000 cells at eight
-partitions. ``PARTITIONS`` is set after the first synthesis to come nearest 37,000 placed cells, and the run records
-give the counts and the choice.
+partitions. ``PARTITIONS`` is set after the first synthesis to come nearest 37,000 placed cells. Run t1 placed 9,216
+cells of the top's own and 3,848 in each partition, so seven partitions (about 36,200 cells) were chosen.
