@@ -30,7 +30,7 @@ PARTITION_VIEWS ?= 6_final
 ci:
 	CORES=$(CORES) scripts/ci.sh
 
-# Function: lock, design description, testbench, mutants and coverage
+# Function: lock, design description, testbench and mutants
 function:
 	signoff run signoff/bedale_ctp.toml --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/function
 

@@ -13,9 +13,9 @@ if {![info exists ::clock_cell_delay]} {
 }
 set ::clock_routed 0
 
-# Wire is counted as on met3, where clock nets route (0.215 fF/um). Routed
-# leaf nets of run t4 came out 1.2 to 1.6 times the estimate, with their
-# antenna diodes, and three leaves broke the 150 ps limit at tt, so leaves
+# Wire is counted as on met3, where clock nets route (0.215 fF/um). A routed
+# leaf net of run t4 came out at 1.58 times the estimate with its antenna
+# diodes, and three leaves broke the 150 ps limit at tt, so leaves
 # are cut with 1.3 times the wire.
 set ::clock_wire_cap 0.000215
 set ::clock_route_factor 1.3

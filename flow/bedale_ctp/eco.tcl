@@ -147,8 +147,8 @@ proc take_snapshot {} {
 }
 take_snapshot
 
-# A delay cell taken out by hand: remove_buffers on the routed top took out
-# other buffers too and left wires that detailed routing refused (DRT-1010).
+# A delay cell is bypassed directly in the database. remove_buffers on the
+# routed top took out other buffers too and left wires that detailed routing refused (DRT-1010).
 proc bypass_cell {cell} {
   set input_net [[$cell findITerm A] getNet]
   set output_net [[$cell findITerm X] getNet]
@@ -399,7 +399,7 @@ proc route {label} {
 route detailed_route
 # Antenna rounds: t4 needed two, and on t6 the second and third left the
 # same 11 nets, which already carry diodes and which the repair skips
-# (GRT-0243). Taking their diodes out by hand crashed the repair (a
+# (GRT-0243). Destroying their diodes before the repair crashed it (a
 # segmentation fault in its diode placement).
 # The antenna repair reroutes its nets through the same congestion, and
 # without -allow_congestion detailed routing then refuses the guides

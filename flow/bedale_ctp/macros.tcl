@@ -227,7 +227,7 @@ blockage [list $left $core_bottom $right $bottom]
 # The test clock mux, one driver for each clock tap and the first delay cells
 # (about 2,100 um2) stand next to the clk_core pin in the middle of the north
 # edge. Legalizing them among placed logic spread them out, and the mux's net
-# made every tap 0.1 to 0.27 ns later (runs t4 and t5), so the placer keeps
+# made every tap 0.15 to 0.27 ns later (run t6), so the placer keeps
 # this area free for them.
 set middle [expr {($core_left + $core_right) / 2.0}]
 blockage [list [expr {$middle - 60}] [expr {$core_top - 60}] [expr {$middle + 60}] $core_top]

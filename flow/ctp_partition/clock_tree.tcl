@@ -1,4 +1,4 @@
-# Clock tree of the partition, built by hand before the tree step
+# Clock tree of the partition, built before the tree step
 
 source [file join [file dirname [info script]] .. common padding.tcl]
 
@@ -13,7 +13,7 @@ set ::buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clock_pin [$block findBTerm clk_core]
 set clock_net [$clock_pin getNet]
 
-# Load limits in pF, derived in the specification's clock section. The leaf
+# Load limits in pF, derived in the specification (Clock tree and scheduled skew). The leaf
 # limit keeps every flop's clock edge under 150 ps at tt. Roots drive only
 # buffers and gates, so that rule does not bind them. The gates' roots are
 # lighter, because the gated flops have one stage more.
@@ -129,7 +129,8 @@ foreach iterm [$clock_net getITerms] {
 # drives buffers under the leaf limit. The gate stays where the placer put it,
 # next to its enable logic, and the buffers stand beside it and drive the wire
 # to the flops. Moving the gates to their flops left a weak o21ai_1 driving
-# the enable across the block, which cost the gating check 0.9 ns at ss.
+# the enable across the block, and setup at global route fell from +2.06 to
+# +0.33 ns at ss on a gating check (run p4).
 set gate_sinks {}
 foreach gate $gates {
   $gate swapMaster $gate_master
