@@ -454,6 +454,10 @@ proc antenna_gates {file} {
 # factor, and the gate itself hangs on a short new net.
 if {$left > 0} {
   set start [clock seconds]
+  write_db $::env(RESULTS_DIR)/6_0_eco_antenna_rounds.odb
+  # Detailed routing and the antenna rounds leave the estimator's parasitics
+  # stale, and insert_buffer then stops with EST-0104 (run r2)
+  estimate_parasitics -placement
   set pairs [antenna_gates $::reports/eco_round_end_antennas.log]
   set nets [lsort -unique [lmap pair $pairs {lindex $pair 0}]]
   if {[llength $nets] != $left} {
