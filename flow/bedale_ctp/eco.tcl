@@ -117,9 +117,63 @@ foreach branch $::clock_branch_names {
 }
 step_done clock_groups $start
 
+# Late taps on the extracted routes (ECO_TRIM_LATE=1, off by default)
+# In run r2 the latest sinks at ss were one partition's flops (3.569 ns,
+# behind two delay cells at the root) and the log write-data registers behind
+# a trunk repeater (3.489 ns), against 3.5 ns at every sink. A tap outside the
+# groups whose latest sink lies above 3.45 ns at ss loses one delay cell, and
+# no tap gains one. A partition's latest flop is taken from its timing view's
+# latest clock tree path with the 5% late derate.
+proc partition_latest {scene} {
+  foreach file $::env([string toupper $scene]_LIB_FILES) {
+    if {[string match ctp_partition_* [file tail $file]]} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      if {[regexp {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} $text -> value]} {
+        return [expr {1.05 * $value}]
+      }
+    }
+  }
+  utl::error FLW 983 "No partition clock tree delay in the $scene libraries"
+}
+set trim_changes [dict create]
+if {[info exists ::env(ECO_TRIM_LATE)] && $::env(ECO_TRIM_LATE) eq "1"} {
+  set start [clock seconds]
+  set trim_limit 3.45
+  foreach branch $::clock_branch_names {
+    if {[dict exists $::clock_schedule [regsub {\d+$} $branch {}]]} {
+      continue
+    }
+    set latest 0.0
+    set earliest 1e9
+    foreach pin [dict get $::clock_sinks $branch] {
+      set arrivals [scene_arrivals $pin]
+      if {[dict exists $arrivals slow]} {
+        set latest [expr {max($latest, [dict get $arrivals slow])}]
+        set earliest [expr {min($earliest, [dict get $arrivals slow])}]
+      }
+    }
+    if {[string match partition* $branch]} {
+      set latest [expr {$latest + [partition_latest slow]}]
+      set earliest [expr {$earliest + [partition_insertion slow]}]
+    }
+    set cells [llength [dict get $::clock_chains $branch]]
+    if {$latest > $trim_limit} {
+      utl::info FLW 982 [format "ECO late tap %s: sinks %.3f to %.3f ns at ss, %d delay cells%s" \
+        $branch $earliest $latest $cells [expr {$cells ? ", one taken out" : ", none to take out"}]]
+      if {$cells} {
+        dict set trim_changes $branch -1
+      }
+    }
+  }
+  step_done late_taps $start
+}
+
 # A second pass of the stage on a clean result has nothing to do: it keeps
 # the database as it came
-if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0 && ![dict size $group_changes]} {
+if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0 && ![dict size $group_changes]
+    && ![dict size $trim_changes]} {
   utl::info FLW 991 "ECO: no slew, capacitance, hold, antenna or clock group change; the database is kept"
   write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -165,7 +219,7 @@ proc bypass_cell {cell} {
 # The clock group changes found above. A cell put in by the resizer (insert_buffer)
 # drives a signal net, which is made a clock net, so that global routing keeps
 # it on the clock layers.
-dict for {branch count} $group_changes {
+dict for {branch count} [dict merge $group_changes $trim_changes] {
   if {$count > 0} {
     change_delay $branch $count
     set cell [lindex [dict get $::clock_chains $branch] end]
@@ -179,7 +233,7 @@ dict for {branch count} $group_changes {
       dict set ::clock_chains $branch [lrange $cells 0 end-1]
     }
   }
-  utl::info FLW 984 [format "ECO clock group %s: %+d delay cells, %d now" $branch $count \
+  utl::info FLW 984 [format "ECO clock tap %s: %+d delay cells, %d now" $branch $count \
     [llength [dict get $::clock_chains $branch]]]
 }
 
