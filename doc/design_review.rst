@@ -5,7 +5,7 @@ The plan was checked against the requirements before design work. Each finding b
 and the plan was fixed before the specification was written. A second reading of the plan and the requirements added
 five more cases (R9 to R13), and a check of the top's clock trunk and its budget seven more (R14 to R20). The bench
 runs named below are tests of the top-level testbench (``+test=NAME``), and the whole bench passed in the top's
-sign-off of run r1.
+sign-off of run r4.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +80,7 @@ sign-off of run r1.
        are the early macro clocks only.
      - placed timing of the partition at ss (runs p1 to p4), and the offset schedule of ``scripts/clock_report.tcl``
        on the routed top. In run t3 ``bg_sram`` met its targets at ss and ff and ``log_sram`` missed them. In run r1
-       ``log_sram`` meets them and ``bg_sram`` misses its ss target by 0.017 ns (open item).
+       ``bg_sram`` missed its ss target by 0.017 ns, and in run r4 both groups meet their targets at ss and ff.
    * - R9
      - A macro clocked 1.5 ns early starts its next access 1.5 ns before its capture register samples, and its model
        makes the read data unknown 1 ns after that edge, so the capture takes corrupted data. The Liberty view has no
@@ -130,13 +130,13 @@ sign-off of run r1.
        Stage loads are cut (tap buffers 0.32 pF, leaves 0.12 pF), and the far taps' trunks carry no more than one
        repeater. The limit of 3.5 ns stays open where the measured figure misses it.
      - own check ``clock-bedale_ctp-ss_100C_1v60`` (flat insertion at every sink) on the routed top. It failed in run t4
-       (3.620 ns) and in run r1 (3.862 ns), and stays an open item.
+       (3.620 ns), in run r1 (3.862 ns) and in run r4 (3.569 ns), and stays an open item.
    * - R15
      - Leaves of 0.18 pF give clock-pin edges of 0.195 ns at tt, against sign-off's 150 ps.
      - high
      - Leaves take 0.12 pF at most (0.137 ns at tt).
      - sign-off's clocks check (clock-pin slew at tt) on the routed top. Run t4 left 17 clock pins over 150 ps, and
-       in run r1 every clock pin is within it.
+       in runs r1 and r4 every clock pin is within it.
    * - R16
      - The schedule timed each partition from its view's latest flop at an ideal pin edge, while the top delivers a
        0.5 to 0.6 ns edge, so the partitions' real mean was 0.15 to 0.2 ns later than the schedule's.

@@ -2,20 +2,20 @@ Bedale-CTP integration notes
 ============================
 
 ``bedale_ctp`` is a hard block of 3095.80 x 2064.48 um in sky130hd. It holds eight SRAM macros, ``PARTITIONS`` copies
-of the hardened ``ctp_partition`` (seven in run r1) and 11,517 logic cells of its own (run r1), and its GDS already
+of the hardened ``ctp_partition`` (seven in run r4) and 11,537 standard cells of its own (run r4), and its GDS already
 contains the macros' and the partitions' layout. Signals are routed on met1 to met4 and the supply grid ends on met5.
 The abstract LEF obstructs met1 to met5 over the whole outline, so the chip routes no wire across the block. The
 function is in *Bedale-CTP specification* and every port and register in *Bedale-CTP interface*.
 
-The figures in these notes come from run r1, the release run, which ran ``make signoff`` from a clean checkout. They
-are of its routed top after the repair stage and of its partition, whose final database is the same as that of run p4.
-The top of r1 is not signed off (see *Limits of the sign-off* below).
+The figures in these notes come from run r4, the release run, which ran ``make signoff`` from a clean checkout of the
+release commit 2422f12 and signed off both levels. They are of its routed top after the repair stage and of its
+partition.
 
 Pins
 ----
 
 Every signal pin sits on the die edge in one of six groups, placed next to the logic it serves. The counts, shapes and
-places below are read from the final database of run r1. Coordinates are in um from the lower left corner of the die,
+places below are read from the final database of run r4. Coordinates are in um from the lower left corner of the die,
 along the edge.
 
 =====  =====  ====  ===========================================================  ==================  =====  ============
@@ -68,25 +68,26 @@ would load it with more than 0.42 pF. Below the trunk a tap has a tap buffer and
 follows it. The ``clk_ro`` tree is built by the flow's tree step from its pin on the south edge. ``scan_clk`` enters
 both trees through the test clock muxes.
 
-The insertion delays below are of run r1. The late arrivals are from our own flat timing of both levels, over the
-registers and partition flops outside the scheduled groups. The mean arrival is sign-off's: the midway between early
-and late arrival, averaged over the top's registers, which is the reference of the port budgets.
+The insertion delays below are of run r4. The late arrivals are from our own flat timing of both levels, over the
+registers and partition flops outside the scheduled groups. The mean arrival is sign-off's. It lies midway between
+early and late arrival, averaged over the top's registers, and it is the reference of the port budgets.
 
 =============  =================  ==============================  ==============================  ====================
 clock pin      place              late arrival at ss_100C_1v60,    late arrival at ff_n40C_1v95,    mean arrival, ss / ff
                                   mean (range)                     mean (range)
 =============  =================  ==============================  ==============================  ====================
-``clk_core``   north, x 1577.11   3.337 ns (2.937 to 3.862)       1.225 ns (1.084 to 1.406)       3.098 / 1.139 ns
-``clk_ro``     south, x 1534.79   not measured                    not measured                    2.054 / 0.726 ns
-``scan_clk``   north, x 1576.19   not measured                    not measured                    3.448 / 1.262 ns
+``clk_core``   north, x 1577.11   3.322 ns (2.931 to 3.569)       1.220 ns (1.082 to 1.296)       3.067 / 1.129 ns
+``clk_ro``     south, x 1534.79   not measured                    not measured                    2.058 / 0.727 ns
+``scan_clk``   north, x 1576.19   not measured                    not measured                    3.418 / 1.252 ns
                                                                                                   (shift mode)
 =============  =================  ==============================  ==============================  ====================
 
 The chip's own flops that talk to the block should be clocked when the block's registers are, so the chip's tree has
 to deliver ``clk_core`` to the block's pin early by the block's insertion, about 3.1 ns at ss and 1.1 ns at ff. The
-latest ``clk_core`` sink at ss (3.862 ns) misses the 3.5 ns limit of the specification, and the skew outside the groups
-(0.925 ns) misses its 0.6 ns limit. Both are open items. The latest sinks are those of the log FIFO taps, behind trunk
-repeaters that the repair stage added after the delay cells had balanced the taps.
+latest ``clk_core`` sink at ss (3.569 ns) misses the 3.5 ns limit of the specification, and the skew outside the groups
+(0.638 ns) misses its 0.6 ns limit. Both are open items. The latest sinks are partition flops. Each partition's tap
+is balanced to the flat mean of about 3.3 ns, its own tree spreads its flops over about 0.26 ns, and the partitions
+furthest from the pin reach their tap with no delay cell to spare.
 
 Port budgets
 ------------
@@ -115,22 +116,22 @@ resets are asynchronous and reach only their synchronizers. Inside the block eac
 pin, without clock latency, and has no hold check.
 
 Every delay counts from the mean clock arrival at the block's registers, not from the clock pin. For example, data on
-``trig_in`` launched by a chip flop whose clock edge comes with the block's mean arrival (3.098 ns after the edge at
-the ``clk_core`` pin at ss, run r1) must reach the pin within 5.6 ns of that edge, and must not change before it. A
+``trig_in`` launched by a chip flop whose clock edge comes with the block's mean arrival (3.067 ns after the edge at
+the ``clk_core`` pin at ss, run r4) must reach the pin within 5.6 ns of that edge, and must not change before it. A
 chip that balances its tree to the block's register mean, as above, gets the budgets as they are.
 
 The Liberty views give the port checks against the clock pin and carry the tree as clock-tree-path arcs, so the chip's
 timing with the views needs no reference point. The budgets must not be read as counting from the pin. On views built
 from the database of run t4, the hold check of ``trig_in[0]`` at ss wants its data to stay about 1.0 ns past the
 ``clk_core`` edge at the pin, which a minimum input delay of 0 counted from the pin would miss. This figure is of t4
-and was not repeated on the views of run r1.
+and was not repeated on the views of run r4.
 
 Power
 -----
 
 The block has one supply pair: ``VDD`` and ``VSS`` at the pins, ``VPWR`` and ``VGND`` on the cells and ``vccd1`` and
 ``vssd1`` on the SRAMs, all joined in the grid. Met5 straps run from the west to the east die edge, and each strap end
-is a supply pin (run r1):
+is a supply pin (run r4):
 
 =====  ====  =======================  ==================================================================
 net    pins  layer and shape          place
@@ -144,8 +145,8 @@ VSS    150   met5, 1.6 x 1.6 um       75 on each of the west and east edges, y 2
 The chip's grid must continue every strap at both edges. The static IR-drop analysis of sign-off feeds the block at
 exactly these points, one source 0.5 um inside the edge at each strap end, and no supply enters anywhere else. The
 3% static drop per rail is shared between the levels: 2% inside the top and 1% inside each partition, with each SRAM
-taken at 5 mW. Sign-off of run r1 gave a power of 97.86 mW at tt, 72.64 mW of it in the SRAM and partition views,
-and a static drop of 0.27% (4.84 mV).
+taken at 5 mW. Sign-off of run r4 gave a power of 97.68 mW at tt, 72.64 mW of it in the SRAM and partition views,
+and a static drop of 0.26% (4.75 mV).
 
 Resets
 ------
@@ -179,7 +180,7 @@ Scan
 The block has eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by location after placement. Each clock has
 chains of its own, so no chain needs a lockup latch. Each core chain holds one partition, which enters the chain behind
 its select register (``u_config.reg_select[p]``). Every chain shifts on ``scan_clk`` (50 ns) with ``scan_mode`` and
-``scan_en`` high, and a load takes 1,184 cycles. The lengths and order below are of run r1 at seven partitions, and the
+``scan_en`` high, and a load takes 1,184 cycles. The lengths and order below are of run r4 at seven partitions, and the
 lengths were confirmed by the scan shift simulation of the final netlist.
 
 =====  ============  =====  ==================  ==========================================================
@@ -228,39 +229,38 @@ Offset schedule and hold buffers
 --------------------------------
 
 ``make signoff`` and ``make own-checks`` write the offset schedule and hold-buffer tables of their run to
-``build/own/handoff.rst``. The tables below are those of the release run r1.
+``build/own/handoff.rst``. The tables below are those of the release run r4.
 
 The SRAM groups take their clock early by design. Each group's target is an offset of its mean arrival from the mean
 of the registers outside the groups, and every sink of the group must lie within 0.25 ns of the target and within
-1.5 ns of the register mean. The register mean was 3.337 ns at ss and 1.225 ns at ff. Latencies and offsets are in ns.
+1.5 ns of the register mean. The register mean was 3.322 ns at ss and 1.220 ns at ff. Latencies and offsets are in ns.
 
-.. table:: Offset schedule, release run r1
+.. table:: Offset schedule, release run r4
 
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
    group     corner        sinks  target latency  achieved latency  target offset  achieved offset  offset range (spread)     within 1.5 ns  within 0.25 ns
                                                                                                                               of the mean    of target
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
-   bg_sram   ss_100C_1v60  36     2.337           2.109             -1.000         -1.229           -1.267 to -1.187 (0.080)  PASS           MISS
-   log_sram  ss_100C_1v60  132    3.037           3.059             -0.300         -0.278           -0.433 to -0.167 (0.266)  PASS           PASS
-   bg_sram   ff_n40C_1v95  36     0.825           0.780             -0.400         -0.446           -0.455 to -0.432 (0.023)  PASS           PASS
-   log_sram  ff_n40C_1v95  132    1.105           1.128             -0.120         -0.097           -0.170 to -0.068 (0.102)  PASS           PASS
+   bg_sram   ss_100C_1v60  36     2.322           2.331             -1.000         -0.991           -1.021 to -0.951 (0.070)  PASS           PASS
+   log_sram  ss_100C_1v60  132    3.022           3.003             -0.300         -0.319           -0.452 to -0.230 (0.222)  PASS           PASS
+   bg_sram   ff_n40C_1v95  36     0.820           0.857             -0.400         -0.363           -0.376 to -0.347 (0.029)  PASS           PASS
+   log_sram  ff_n40C_1v95  132    1.100           1.109             -0.120         -0.111           -0.176 to -0.064 (0.112)  PASS           PASS
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
 
-At ss the earliest ``bg_sram`` sink is 0.267 ns ahead of the target, 0.017 ns outside the limit, which is an open item.
-The east port registers carry no offset: in run r1 none of the 84 is in a group, and the furthest is 0.062 ns from the
-register mean at ss and 0.007 ns at ff, against a limit of 0.3 ns.
+Every group meets its target at both corners. The east port registers carry no offset. In run r4 none of the 84 is in
+a group, and the furthest is 0.103 ns from the register mean at ss and 0.019 ns at ff, against a limit of 0.3 ns.
 
 Hold buffers are the cells that hold repair inserted and the delay cells, and the standard-cell area leaves out the
 SRAMs, antenna diodes, taps, decaps and fill. The flat row counts the top's own cells and seven copies of the partition.
 
-.. table:: Hold-buffer area, release run r1
+.. table:: Hold-buffer area, release run r4
 
    ======================================  ============  ======================  ======  ========================  =====  ========
    level                                   hold buffers  hold-buffer area (um2)  cells   standard-cell area (um2)  share  under 8%
    ======================================  ============  ======================  ======  ========================  =====  ========
    ``ctp_partition``                       2             37.5                    3,905   55,829.8                  0.07%  PASS
-   ``bedale_ctp``, own cells               187           1,844.3                 11,517  173,042.2                 1.07%  PASS
-   flat, ``bedale_ctp`` and 7 partitions   201           2,107.1                 38,852  563,850.8                 0.37%  PASS
+   ``bedale_ctp``, own cells               190           1,874.3                 11,537  173,341.2                 1.08%  PASS
+   flat, ``bedale_ctp`` and 7 partitions   204           2,137.1                 38,872  564,149.8                 0.38%  PASS
    ======================================  ============  ======================  ======  ========================  =====  ========
 
 Views
@@ -287,30 +287,26 @@ file                                  content
 ``make views-check`` then times one west port at ss twice: from the Liberty view, in a wrapper that instantiates the
 block with the ``func`` constraints, and flat on the views' netlist and SPEF with the partition's netlist and SPEF from
 the own checks. It prints both required times at the pin and their difference, and fails when either cannot be found.
-On the views of run r1 (``make views`` and ``make views-check`` in its checkout), the view gave ``trig_in[0]`` a
-required time 0.134 ns later than flat timing (13.805 against 13.671 ns at the pin), so the view is that much optimistic
-on this path. On t4's views the difference was 0.160 ns. The cause was not looked into.
+On the views of run r4 (``make views`` and ``make views-check`` in its checkout), the view gave ``trig_in[0]`` a
+required time 0.134 ns later than flat timing (13.800 against 13.666 ns at the pin), so the view is that much optimistic
+on this path. The views of r1 gave the same difference. The cause was not looked into. Each corner's view is written
+in a session of its own, and the clock-to-output arcs of r4's views run from 2.278 to 9.993 ns at ss and from 0.793
+to 3.336 ns at ff, so the fast view does not carry slow delays.
 
 Limits of the sign-off
 ----------------------
 
-The block is not signed off. Sign-off of run r1 ended SIGNOFF FAIL with 26 checks passing (DRC, LVS, equivalence and
-slack among them). Antenna failed on three nets, electrical stayed open, and the clocks and record checks failed only
-on entries that r1 made stale: the clock-pin item, which r1 passes, and the recorded figures of t4. The open items of
-r1 are below, and they are kept with their figures in ``signoff/pending``.
+Both levels are signed off. Sign-off of run r4 ended SIGNOFF PASS for ``ctp_partition`` (28 checks) and for
+``bedale_ctp`` (30 checks, DRC, LVS, equivalence, antenna, electrical and slack among them). Two targets of the
+specification that sign-off does not measure are still missed, and they are kept with their figures in
+``signoff/pending``.
 
 =================================  ========================================================================
-item                               run r1
+item                               run r4
 =================================  ========================================================================
-slew and capacitance               92 pins over the 0.75 ns slew limit at ss (worst 0.814 ns), none over
-                                   its capacitance limit, all of them loads and antenna diodes of two nets
-                                   (a log FIFO tap's trunk from the root and a data net in the log channel)
-antenna                            3 nets over an antenna rule, each already carrying diodes from the
-                                   global route, which the repair stage's antenna repair skips
-``clk_core`` insertion             3.862 ns at the latest sink at ss, against 3.5 ns
-skew outside the groups            0.925 ns at ss (2.937 to 3.862 ns), against 0.6 ns
-offset schedule                    ``bg_sram`` group at ss from -1.267 to -1.187 ns, 0.017 ns outside
-                                   its target of -1.00 within 0.25 ns
+``clk_core`` insertion             3.569 ns at the latest sink at ss (a flop of ``g_partition[2]``),
+                                   against 3.5 ns
+skew outside the groups            0.638 ns at ss (2.931 to 3.569 ns), against 0.6 ns
 =================================  ========================================================================
 
 The SRAMs have only a typical Liberty view, which the constraints derate by 10% at every corner. Every figure that rests

@@ -461,7 +461,7 @@ Clock tree and scheduled skew
 
 Each level builds its own ``clk_core`` tree. The partition's tree is kept short, and the top delivers the partition's
 clock pin early by its insertion delay. The flat insertion delay must stay within 3.5 ns at every sink and the skew
-within 0.6 ns outside the scheduled groups. Run r1 misses both at ss, with 3.862 ns at the latest sink and 0.925 ns of
+within 0.6 ns outside the scheduled groups. Run r4 misses both at ss, with 3.569 ns at the latest sink and 0.638 ns of
 skew. Flat timing across both levels is measured by our own script from each level's final netlist and parasitics.
 
 The top's tree is a trunk with taps. The ``clk_core`` pin is in the middle of the north edge, and the test clock mux

@@ -174,3 +174,36 @@ each run is in the file named in the first column.
      - 0 (92 slew pins, 3 antenna nets)
      - 178,270 (top)
      - 5,527 (top, sign-off count)
+   * - ``r2_repair_stage.rst``
+     - both levels, 7 partitions
+     - e861f6b, repair stage b20936c
+     - make signoff from a clean checkout: partition SIGNOFF PASS, top SIGNOFF FAIL only on two stale open items
+     - 0 / 0
+     - +1.522 (top sign-off), +2.046 (partition)
+     - +0.042 at ff (top), +0.175 (partition)
+     - 0
+     - 0 (no slew pin, no antenna net)
+     - 178,631 (top)
+     - 5,527 (top, sign-off count)
+   * - ``r2_repair_stage.rst`` (trial)
+     - bedale_ctp
+     - 558be54
+     - repair stage with ``ECO_TRIM_LATE=1`` on r2's routed top, own checks only
+     - -
+     - +1.601 (stage's own figure)
+     - +0.038 at ff (stage's own figure)
+     - -
+     - 0 (10 slew pins)
+     - -
+     - -
+   * - ``r4_release.rst``
+     - both levels, 7 partitions
+     - 2422f12
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels
+     - 0 / 0
+     - +1.522 (top sign-off), +2.046 (partition)
+     - +0.042 at ff (top), +0.175 (partition)
+     - 0
+     - 0
+     - 178,631 (top)
+     - 5,527 (top, sign-off count)
