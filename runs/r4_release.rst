@@ -66,6 +66,13 @@ scan shift                              8 chains, 8,438 flops flat, every scan f
 The two clock misses are the open items in ``signoff/pending``. Their cause and the four designs tried are in the
 records of t4, t6, r1 and r2.
 
+Record of figures
+-----------------
+
+``signoff run --record`` ran afterwards on both levels' databases of r4 (13:17 to 13:44) and wrote their figures to
+``runs/signoff.csv``, in place of r1's. Both ended in SIGNOFF PASS with the record check not applicable, as a run that
+writes the record does not compare against it.
+
 Views
 -----
 
