@@ -82,45 +82,50 @@ top-eco:
 	$(TOP_FLOW) eco_finish
 
 # Hand-off views of the top from its final database: GDS, LEF with the pins'
-# antenna areas, Liberty for each corner (each in a session of its own),
-# netlist, SPEF for each corner and the SDCs
+# antenna areas, a late and an early Liberty view for each corner (each corner
+# in a session of its own), netlist, SPEF for each corner and the SDCs. The
+# Liberty views are timed on the views' own SPEF, so that they and flat timing
+# of the views see the same parasitics.
 VIEWS := $(BUILD)/views
 LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(BUILD)/flow/common/sram
 SRAM_LIBS := $(SRAM_DIR)/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib $(SRAM_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_FAST_LIBS := $(SRAM_LIBS:.lib=_fast.lib)
-RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-VIEW_ENV = env SCAN_ENABLE_FREE=1 ABSTRACT_VIEW=1 ABSTRACT_ODB=$(TOP_FINAL)/6_final.odb \
+# The clock pins keep their driving cell here (no ABSTRACT_VIEW), because the
+# writer takes every input's driver delay off the arcs itself.
+VIEW_ENV = env SCAN_ENABLE_FREE=1 ABSTRACT_ODB=$(TOP_FINAL)/6_final.odb \
   ABSTRACT_SDC=$(ROOT)/constraints/bedale_ctp.func.sdc ABSTRACT_DIR=$(VIEWS) ABSTRACT_PROPAGATED=1 \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
-VIEW_OPENROAD := openroad -no_init -threads $(CORES) -exit $(ROOT)/flow/common/write_abstract.tcl
+VIEW_OPENROAD := openroad -no_init -threads $(CORES) -exit $(ROOT)/scripts/write_views.tcl
 
 views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
-	$(VIEW_ENV) ABSTRACT_CORNER=slow ABSTRACT_RCX=$(RCX_RULES).max.calibre \
-	  ABSTRACT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_slow.lib" \
-	  $(VIEW_OPENROAD) > $(VIEWS)/logs/slow.log
-	$(VIEW_ENV) ABSTRACT_CORNER=typ ABSTRACT_RCX=$(RCX_RULES).nom.calibre \
-	  ABSTRACT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib" \
-	  $(VIEW_OPENROAD) > $(VIEWS)/logs/typ.log
-	$(VIEW_ENV) ABSTRACT_CORNER=fast ABSTRACT_RCX=$(RCX_RULES).min.calibre \
-	  ABSTRACT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS) $(PARTITION_RESULTS)/ctp_partition_fast.lib" \
-	  $(VIEW_OPENROAD) > $(VIEWS)/logs/fast.log
-	ANTENNA_ODB=$(TOP_FINAL)/6_final.odb ANTENNA_LEF=$(VIEWS)/bedale_ctp.lef \
-	  openroad -no_init -threads 1 -python -exit flow/common/abstract_antenna.py > $(VIEWS)/logs/antenna.log
 	EXTRACT_DB=$(TOP_FINAL)/6_final.odb EXTRACT_OUT=$(VIEWS) \
 	  openroad -no_init -threads $(CORES) -exit scripts/extract.tcl > $(VIEWS)/logs/extract.log
 	mv $(VIEWS)/final.v $(VIEWS)/bedale_ctp.v
 	for corner in ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80; do mv $(VIEWS)/$$corner.spef $(VIEWS)/bedale_ctp_$$corner.spef; done
+	$(VIEW_ENV) ABSTRACT_CORNER=slow ABSTRACT_SPEF=$(VIEWS)/bedale_ctp_ss_100C_1v60.spef \
+	  ABSTRACT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_slow.lib" \
+	  $(VIEW_OPENROAD) > $(VIEWS)/logs/slow.log
+	$(VIEW_ENV) ABSTRACT_CORNER=typ ABSTRACT_SPEF=$(VIEWS)/bedale_ctp_tt_025C_1v80.spef \
+	  ABSTRACT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib" \
+	  $(VIEW_OPENROAD) > $(VIEWS)/logs/typ.log
+	$(VIEW_ENV) ABSTRACT_CORNER=fast ABSTRACT_SPEF=$(VIEWS)/bedale_ctp_ff_n40C_1v95.spef \
+	  ABSTRACT_LIBS="$(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS) $(PARTITION_RESULTS)/ctp_partition_fast.lib" \
+	  $(VIEW_OPENROAD) > $(VIEWS)/logs/fast.log
+	ANTENNA_ODB=$(TOP_FINAL)/6_final.odb ANTENNA_LEF=$(VIEWS)/bedale_ctp.lef \
+	  openroad -no_init -threads 1 -python -exit flow/common/abstract_antenna.py > $(VIEWS)/logs/antenna.log
 	cp $(TOP_FINAL)/6_final.gds $(VIEWS)/bedale_ctp.gds
 	cp constraints/bedale_ctp.func.sdc constraints/bedale_ctp.shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
-# One west port path at ss on the Liberty view of the built views, against flat
-# timing of their netlist and SPEF with the own checks' partition
+# One port of each interface at ss and ff on the Liberty views of the built
+# views, against flat timing of their netlist and SPEF with the own checks'
+# partition
 views-check:
-	VIEWS_DIR=$(VIEWS) sta -no_init -exit scripts/views_check.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_CHECK_DIR=$(BUILD)/views_check VIEWS_SRAM_DIR=$(SRAM_DIR) \
+	  PARTITION_INPUTS=$(BUILD)/own/inputs/ctp_partition sta -no_init -threads 1 -exit scripts/views_check.tcl
 
 # Constraints and taps before routing, on each level's placed database (place both first)
 early: early-partition early-top

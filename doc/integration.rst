@@ -275,23 +275,141 @@ file                                  content
 ``bedale_ctp.gds``                    the final layout, with the SRAMs' and partitions' layout merged in
 ``bedale_ctp.lef``                    abstract with the pins, the met1 to met5 obstruction over the outline and
                                       each pin's antenna gate and diffusion areas
-``bedale_ctp_slow.lib``,              timing view at ss, tt and ff, each written in a session of its own from the
-``bedale_ctp_typ.lib``,               corner's extraction, with the clocks propagated and the ``func`` constraints
-``bedale_ctp_fast.lib``               (no driving cell on the clock pins)
+``bedale_ctp_slow.lib``,              timing view for late (max) analysis at ss, tt and ff
+``bedale_ctp_typ.lib``,
+``bedale_ctp_fast.lib``
+``bedale_ctp_slow_early.lib``,        timing view for early (min) analysis at ss, tt and ff
+``bedale_ctp_typ_early.lib``,
+``bedale_ctp_fast_early.lib``
 ``bedale_ctp.v``                      the final netlist
 ``bedale_ctp_<corner>.spef``          parasitics at ss (max RC), ff (min RC) and tt (nominal)
 ``bedale_ctp.func.sdc``,              the sign-off constraints of both modes
 ``bedale_ctp.shift.sdc``
 ====================================  ===========================================================================
 
-``make views-check`` then times one west port at ss twice: from the Liberty view, in a wrapper that instantiates the
-block with the ``func`` constraints, and flat on the views' netlist and SPEF with the partition's netlist and SPEF from
-the own checks. It prints both required times at the pin and their difference, and fails when either cannot be found.
-On the views of run r4 (``make views`` and ``make views-check`` in its checkout), the view gave ``trig_in[0]`` a
-required time 0.134 ns later than flat timing (13.800 against 13.666 ns at the pin), so the view is that much optimistic
-on this path. The views of r1 gave the same difference. The cause was not looked into. Each corner's view is written
-in a session of its own, and the clock-to-output arcs of r4's views run from 2.278 to 9.993 ns at ss and from 0.793
-to 3.336 ns at ff, so the fast view does not carry slow delays.
+Each corner's pair of Liberty views is written in an OpenROAD session of its own, from the corner's SPEF of the views
+and the ``func`` constraints with the clocks propagated. A corner's late view must be read as the library for late
+analysis and its early view as the library for early analysis (``read_liberty -max`` and ``read_liberty -min`` in
+OpenSTA). The two differ only in their clock-to-output delays.
+
+The views are meant to be timed like a flat block, under the chip's ``set_timing_derate`` of 5% on cells and wires.
+Their delays are therefore written without derates, and the chip derates them as it derates any other cell. Setup
+and hold values are not derated by the chip, so they carry the block's own derates, 5% on cells and wires and 10% on
+the SRAMs. Every arc counts from the pin, after the chip's driver. The constraints' driving cell
+(``sky130_fd_sc_hd__buf_4``) is kept on every input while the block is timed, including the clock pins, and its delay
+into the pin's capacitance is then taken off each arc, since the chip's timer adds that delay itself. The
+clock-to-output delays are set to those of flat timing at the constraints' load of 10 fF. At ss the driver takes
+0.031 ns early and 0.034 ns late into ``clk_core`` and 0.436 and 0.482 ns into ``clk_ro``, whose pin carries 0.146 pF.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` times one port of each interface at ss and ff, once on the Liberty views in a wrapper that
+instantiates the block with the ``func`` constraints, and once flat on the views' netlist and SPEF with the partition's
+netlist and SPEF from the own checks. For an input it compares the setup and hold required times at the pin, and for
+an output the late and early arrival at the pin after the clock edge, each for a rising and a falling pin. That makes
+48 rows. A row fails when the view is optimistic by more than 1 ps, that is a later setup or earlier hold required time
+or a shorter late or longer early arrival than flat timing. The check also fails when a file is missing, a report
+cannot be read or a path is not found.
+
+===================  =========  ========  ===========
+port                 side       clock     checks
+===================  =========  ========  ===========
+``trig_in[0]``       west in    clk_core  setup, hold
+``link_busy[0]``     east in    clk_core  setup, hold
+``link_data[0]``     east out   clk_core  late, early
+``cfg_in_data[0]``   north in   clk_core  setup, hold
+``cfg_out_data[0]``  north out  clk_core  late, early
+``log_data[0]``      south out  clk_ro    late, early
+===================  =========  ========  ===========
+
+Optimism of the views of run r4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views that ``make views`` built in run r4 gave ``trig_in[0]`` a setup required time at ss of 13.800 ns at the pin,
+against 13.666 ns in flat timing, so the view was 0.134 ns optimistic. The flat path captures at
+``u_input_stage.trig_q[0]`` with a clock latency of 2.998 ns (early, derated), a setup time of 0.685 ns and 0.752 ns of
+data path from the pin (late, derated). The view's setup value for a falling pin was -1.665 ns.
+
+The cause is that ``write_timing_model`` sets the constraints' derates aside while it times the block, so the r4 views
+were timed without derates. The writer also dropped the clock pins' driving cell and kept that of the data pins. For
+this path the 0.134 ns is made up as follows.
+
+=======================================================================  ======
+effect on the required time of ``trig_in[0]`` at ss                      ns
+=======================================================================  ======
+clock tree to the register without its 5% early derate (5% of 3.123 ns)  +0.156
+data path without its 5% late derate (5% of 0.716 ns)                    +0.036
+driving cell of ``trig_in[0]`` counted into the setup value              -0.033
+clock pin without a driving cell, so the mux saw an ideal edge           -0.025
+total                                                                    +0.134
+=======================================================================  ======
+
+The same causes made the r4 views' hold required times 0.09 to 0.28 ns optimistic, and the late clock-to-output
+delays 0.01 to 0.03 ns short on ``clk_core`` and up to 0.26 ns short on ``clk_ro``, where the ideal edge hid most of
+the driver's slow edge into 0.146 pF. Flat timing also spreads a clock-to-output delay wider than the derates alone.
+At ss the early delay of ``log_data[0]`` is 4 ps shorter than its late delay scaled from 1.05 to 0.95, because the
+early edge out of the ``clk_ro`` mux is faster, and a single Liberty arc cannot hold both. That is why each corner now
+has a late and an early view.
+
+The fixed writer times the block twice. The first model, without derates, gives the form of every arc and the load
+tables of the outputs. The second is timed on an SDF of the block's own delays, early-derated as minimum and
+late-derated as maximum. It gives the setup and hold values, and on the same delays each output's early and late
+delay at the constraints' load sets the level of its tables in the early and late view. The driver delays are
+measured with each input net lumped as the chip's timer sees it, and taken off. The writer now also reads the views'
+own SPEF, where it used to extract the block with the platform's via resistances instead of the PDK's. The effect of
+that change alone was not measured. The views of run r4 were rebuilt with the fixed writer, in a work folder and from r4's final
+databases (top and partition), and ``make views-check`` passed all 48 rows. The largest remaining optimism is 0.6 ps,
+on the setup of ``link_busy[0]`` at ss. The table gives the worse edge of each row at both corners, with the figure of
+r4's own views for the same edge.
+
+.. table:: View against flat timing, databases of run r4 (ns)
+
+   ===================  =====  ============  ====  =======  =============  ========  ========  =========
+   port                 check  corner        edge  flat     rebuilt view   optimism  r4 view   r4
+                                                                                               optimism
+   ===================  =====  ============  ====  =======  =============  ========  ========  =========
+   ``trig_in[0]``       setup  ss_100C_1v60  fall  13.6662  13.6663        +0.0001   13.800    +0.134
+   ``trig_in[0]``       setup  ff_n40C_1v95  fall  12.7881  12.7881        +0.0001   12.839    +0.051
+   ``trig_in[0]``       hold   ss_100C_1v60  rise  2.3832   2.3829         +0.0003   2.125     +0.258
+   ``trig_in[0]``       hold   ff_n40C_1v95  rise  0.9681   0.9679         +0.0002   0.874     +0.094
+   ``link_busy[0]``     setup  ss_100C_1v60  fall  12.9585  12.9591        +0.0006   13.135    +0.177
+   ``link_busy[0]``     setup  ff_n40C_1v95  fall  12.5729  12.5732        +0.0003   12.636    +0.064
+   ``link_busy[0]``     hold   ss_100C_1v60  rise  1.9249   1.9250         -0.0001   1.666     +0.259
+   ``link_busy[0]``     hold   ff_n40C_1v95  rise  0.7919   0.7919         +0.0000   0.697     +0.094
+   ``link_data[0]``     late   ss_100C_1v60  rise  4.4279   4.4279         +0.0000   4.400     +0.028
+   ``link_data[0]``     late   ff_n40C_1v95  rise  1.5828   1.5828         +0.0000   1.574     +0.009
+   ``link_data[0]``     early  ss_100C_1v60  rise  4.0057   4.0057         +0.0000   3.981     -0.025
+   ``link_data[0]``     early  ff_n40C_1v95  rise  1.4320   1.4320         +0.0000   1.424     -0.008
+   ``cfg_in_data[0]``   setup  ss_100C_1v60  fall  12.4023  12.4027        +0.0004   12.600    +0.197
+   ``cfg_in_data[0]``   setup  ff_n40C_1v95  fall  12.3880  12.3881        +0.0002   12.458    +0.070
+   ``cfg_in_data[0]``   hold   ss_100C_1v60  rise  1.3512   1.3512         +0.0001   1.076     +0.276
+   ``cfg_in_data[0]``   hold   ff_n40C_1v95  rise  0.5924   0.5923         +0.0001   0.494     +0.099
+   ``cfg_out_data[0]``  late   ss_100C_1v60  rise  4.6964   4.6964         +0.0000   4.670     +0.027
+   ``cfg_out_data[0]``  late   ff_n40C_1v95  rise  1.6749   1.6749         +0.0000   1.667     +0.008
+   ``cfg_out_data[0]``  early  ss_100C_1v60  rise  4.2485   4.2486         -0.0000   4.225     -0.024
+   ``cfg_out_data[0]``  early  ff_n40C_1v95  rise  1.5153   1.5153         +0.0000   1.509     -0.007
+   ``log_data[0]``      late   ss_100C_1v60  rise  3.6715   3.6715         +0.0000   3.416     +0.256
+   ``log_data[0]``      late   ff_n40C_1v95  rise  1.2528   1.2528         +0.0000   1.202     +0.051
+   ``log_data[0]``      early  ss_100C_1v60  rise  3.3178   3.3178         +0.0000   3.090     -0.227
+   ``log_data[0]``      early  ff_n40C_1v95  rise  1.1325   1.1325         -0.0000   1.088     -0.045
+   ===================  =====  ============  ====  =======  =============  ========  ========  =========
+
+Setup and hold are required times at the pin and late and early are arrivals at the pin, all from the ideal clock
+edge ahead of the clock pin's driving cell. Optimism is positive where the view promises more than flat timing. The r4 figures come from the r4
+views with one library per corner, read for both late and early analysis, as they were built.
+
+The check was seen to fail on a copy of the rebuilt views in which every value of the rising clock-to-output delay
+of ``link_data[0]`` in the late ss view was 0.05 ns shorter. ``make views-check`` on the copy failed on that row alone
+(4.3754 ns in the view against 4.4279 ns flat, optimistic by 0.0525 ns) and ended with ``FAIL  views check: 1 of 48
+rows optimistic by more than 0.001 ns, 0 rows without figures``. It also failed on r4's own views, which have no early
+Liberty files, and on a copy without the setup arc of ``trig_in[0]`` at ff, where two rows had no path.
+
+The partition views inside the rebuilt top views are those of run r4, written by the old writer, and none of the
+checked ports reaches a partition. The typical corner's views were written but not checked. The partition's own
+abstracts, which the top's flow and sign-off read, are still written by the old writer and so carry no derate. Their
+clock tree lies about 6% below flat timing at ss (the top's clock schedule scales them for that), and the flat timing
+of the own checks, which reads the partition's netlist, is what covers the paths across its edge.
 
 Limits of the sign-off
 ----------------------
