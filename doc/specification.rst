@@ -493,31 +493,54 @@ and each one's wire made it slower by a third (run t4). A partition's cells all 
 the flat mean, and every other tap waits for it. The schedule is set at the tree step on placement estimates, again
 after legalization, and in one more round on the global routes, where single taps came out up to 0.5 ns later than
 estimated (run t4). The repair stage on the routed top sets the two groups once more on the extracted routes. A group
-tap whose mean lies more than 0.6 of a delay cell from its target at ss gains or loses delay cells, and no other tap
-changes. The root cells need about 2,100 um2 next to the pin (run t6), and a 120 x 60 um area there is kept free of
-other cells at placement, so that legalization does not spread them.
+tap whose mean lies more than 0.6 of a delay cell from its target at ss gains or loses delay cells. Every other sink
+should lie from 0.3 ns ahead of the flat mean to 0.25 ns behind it. A tap whose latest sink lies behind that window
+loses a delay cell, or leaves the root tier where it has no cell left, and a tap whose earliest sink lies ahead of it
+gains one, as long as its other end stays inside. The cell delay is the median of the tree's delay cells on the
+extracted routes. The root cells need about 2,100 um2 next to the pin (run t6), and a 120 x 60 um area there is kept
+free of other cells at placement, so that legalization does not spread them.
 
-The budget is for the late clock at ss, with the 5% derate. From the Liberty tables, a ``clkbuf_16`` takes about
-0.3 ns plus 1.0 ns per pF, and each nanosecond of input edge adds about 0.4 ns to the next stage. A millimetre of met3
-adds 0.215 pF, so a millimetre of trunk on one stage costs about 0.5 ns.
+The mux must drive only the taps that set the flat mean. Every tap that waits three delay cells or more after the
+first schedule moves its first cell from the mux onto a ``clkbuf_16`` next to it (the root tier), and the schedule
+runs again. The tier adds about 0.4 ns, which those taps take out of their own cells, while the taps near the mean keep
+steps of one cell. In run r4 the mux drove all 44 first cells and five drivers, 0.18 pF in 0.62 ns with a 0.47 ns edge,
+and that edge cost the next stage another 0.07 ns. With the tier it drives about 0.11 pF.
 
-=======================================  ===========  ==================================================================
-segment                                  budget (ns)  basis
-=======================================  ===========  ==================================================================
-``clk_core`` pin and test clock mux      0.60         ``mux2_8`` into 0.1 to 0.2 pF of root cells and their wires
-first delay cell at the root             0.40         ``clkbuf_2`` into a ``clkbuf_16`` driver, delayed taps only
-root driver and trunk, up to 1.9 mm      0.90         ``clkbuf_16`` into 0.42 pF, from a 0.4 ns edge
-repeater, only beyond 1.9 mm             0.90         as above
-tap buffer                               0.60         ``clkbuf_16`` into 0.32 pF, from a 0.6 ns edge
-leaf buffer to the clock pin             0.50         ``clkbuf_16`` into 0.12 pF
-partition pin to its flops               0.88, 1.01   mean and latest flop of the partition's own tree (timing view)
-=======================================  ===========  ==================================================================
+The budget is for the late clock at ss with the 5% derate, flat at every sink. The latest sink lies at the flat mean,
+plus the error of its tap, plus the spread of the tap's own sinks above the tap's mean. In run r4 those were 3.322 ns,
+0.146 ns and 0.101 ns, at a flop of ``g_partition[2]``. The flat mean is set by the taps that wait for nothing, the far
+partitions and the far log taps, so the budget first sets the path of such a tap and then the two terms above it.
 
-A register tap near the root then takes 2.6 ns without delay cells, a far one 3.5 ns with its repeater, and the far
-partitions' flops 3.3 to 3.4 ns. The far taps set the flat mean, at about 3.2 ns, and the spread of 0.3 ns around it
-leaves no margin under the 3.5 ns limit. The bunch-group table's single leaf level reaches its clock pins at about
-1.8 ns, which its -1.0 ns target allows, and the log group's far bank needs 2.9 ns, which its -0.3 ns target allows at
-a mean of 3.2 ns.
+=======================================  =============  ==========  ===============================================
+segment, far partition (no delay)        r4 (ns)        budget      basis
+=======================================  =============  ==========  ===============================================
+``clk_core`` pin and test clock mux      0.658          0.50        ``mux2_8`` into about 0.11 pF with the tier
+root driver and trunk                    0.720          0.62        ``clkbuf_16`` into 0.3 pF from a 0.3 ns edge
+repeater, beyond 1.9 mm                  0.660          0.66        as r4
+leaf buffer at the partition pin         0.418          0.42        as r4
+partition pin to its mean flop           0.975          0.975       the partition's own tree, unchanged
+far partition's mean flop (flat mean)   3.431 (3.322)  3.18
+tap error after the repair stage         +0.146         +0.07       the window of the repair stage
+partition's latest flop above its mean   +0.101         +0.10       unchanged
+latest sink                              3.569 (r4)     3.35        limit 3.5 ns
+=======================================  =============  ==========  ===============================================
+
+The r4 column of the far partition's path is that of ``g_partition[4]`` in the late-tap trial on r2, whose database
+equals r4's up to the repair stage. The 0.25 ns of the first two rows come from the mux's lighter load (0.15 ns) and from
+the sharper edge into the drivers behind it (0.1 ns), and every tap that waits for nothing gains them, so the flat mean
+drops with them. The skew outside the groups is the window of the repair stage, 0.55 ns, or a partition's own spread
+(0.27 ns) plus one delay cell (about 0.31 ns on the extracted routes) where a partition cannot be placed inside it.
+
+The schedule takes a partition's tree from its timing view, which gives the earliest and latest flop without the SDC's
+derate and at the partition's own input edge. In run r4's flat timing both ends lay 6% above the view's figures scaled
+by the derate, and the flops' mean at 0.63 of the range, because the gated flops (59%) sit a stage deeper. Without
+that, the schedule placed the partitions 0.09 ns earlier than they were, and its flat mean lay 0.067 ns below the
+one of the own clock check. The partition's tree is not changed. Lighter roots for the clock gates, or ``buf_16``
+cells in place of ``clkbuf_16``, both made it slower on r4's placement, because the extra input load on the pin's net
+cost more than the stages gained (trial p9).
+
+The bunch-group table's single leaf level reaches its clock pins at about 1.8 ns, which its -1.0 ns target allows,
+and the log group's far bank needs 2.9 ns, which its -0.3 ns target allows at a mean of 3.1 ns.
 
 =============  ===================================================================  ==========
 group          sinks                                                                direction

@@ -123,6 +123,7 @@ proc segment_of {instance} {
   foreach {pattern segment} {
     {^clk_core$}                   "pin and mux"
     {^u_clocks\.u_core_mux}        "pin and mux"
+    {^clock_root_tier$}            "root tier"
     {^clock_.*_delay\d+(_\d+)?$}   "delay cells"
     {^clock_.*_driver$}            "root driver and trunk"
     {^clock_.*_trunk\d+$}          "trunk repeater"

@@ -85,3 +85,28 @@ utl::info FLW 972 "Trunk: [llength $branch_names] root drivers, $repeaters repea
 set ::clock_branch_names $branch_names
 set ::clock_sinks [clock_sinks_of $branch_names]
 clock_rounds tree
+
+# Root tier
+# After the first schedule, every tap that waits three delay cells or more
+# moves its first cell from the mux onto one clkbuf_16 next to it, and the
+# schedule runs again. The mux then drives only the taps that set the flat
+# mean, those close to it, and the tier. With all 44 first cells on it, the
+# mux drove 0.18 pF in 0.62 ns at ss with a 0.47 ns edge (run r4), and that
+# edge slowed every driver behind it. A tap behind the tier takes its delay
+# out of its own cells, so the steps near the mean stay one cell fine.
+set tier_taps {}
+foreach branch $branch_names {
+  if {[llength [dict get $::clock_chains $branch]] >= 3} {
+    lappend tier_taps $branch
+  }
+}
+if {[llength $tier_taps]} {
+  set tier_net [root_cell $::clock_buffer_master clock_root_tier $root_net]
+  foreach branch $tier_taps {
+    set input [[lindex [dict get $::clock_chains $branch] 0] findITerm A]
+    $input disconnect
+    $input connect $tier_net
+  }
+  utl::info FLW 973 "Root tier: [llength $tier_taps] taps behind clock_root_tier ([join $tier_taps {, }])"
+  clock_rounds tier
+}

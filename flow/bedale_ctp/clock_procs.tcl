@@ -154,12 +154,15 @@ proc change_delay {branch count} {
     # route (DRT-0073).
     if {$count > 0 && $::clock_routed} {
       set name clock_${branch}_delay[incr ::clock_delay_count($branch)]
+      lassign [free_point $x $y] x y
       # insert_buffer appends a number to the name, so the chain's number is
       # closed by an underscore. A renamed cell was lost to the router's
       # incremental update (DRT-0297).
       insert_buffer -buffer_cell [$::clock_delay_master getName] -location [list $x $y] -buffer_name ${name}_ \
         -load_pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
-      dict lappend ::clock_chains $branch [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+      set cell [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+      dict lappend ::clock_chains $branch $cell
+      utl::info FLW 970 [format "Delay cell %s at (%.1f, %.1f) for %d loads of %s" [$cell getName] $x $y [llength $loads] $branch]
       continue
     }
     if {$count > 0} {
@@ -169,6 +172,15 @@ proc change_delay {branch count} {
       dict lappend ::clock_chains $branch $cell
     } else {
       if {![llength $cells]} {
+        # A tap behind the root tier that needs less delay than the tier
+        # gives goes back onto the mux
+        set input [dict get $::clock_drivers $branch]
+        set tier [[$input getNet] getFirstOutput]
+        if {!$::clock_routed && $tier ne "NULL" && [[$tier getInst] getName] eq "clock_root_tier"} {
+          $input disconnect
+          $input connect [[[$block findInst u_clocks.u_core_mux.u_cell] findITerm X] getNet]
+          utl::info FLW 974 "Tap $branch leaves the root tier"
+        }
         return
       }
       set cell [lindex $cells end]
@@ -215,12 +227,16 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Mean insertion of the partition's own tree at a scene, taken halfway
-# between the earliest and the latest flop of its timing view. The view gives
-# them without the SDC's 5% late derate, which flat timing adds.
-proc partition_insertion {scene} {
-  if {[info exists ::clock_partition_insertion($scene)]} {
-    return $::clock_partition_insertion($scene)
+# Earliest and latest flop of the partition's own tree at a scene, from its
+# timing view. The view gives them without the SDC's 5% late derate, which
+# flat timing adds, and at the partition's own input edge. In run r4's flat
+# timing both ends lay 6% above the view's figures behind the top's leaf
+# buffer (0.804 and 1.076 ns against 0.747 and 1.019 at ss, 0.311 and 0.388
+# against 0.292 and 0.369 at ff).
+set ::partition_view_factor 1.06
+proc partition_view_range {scene} {
+  if {[info exists ::clock_partition_range($scene)]} {
+    return $::clock_partition_range($scene)
   }
   foreach file $::env([string toupper $scene]_LIB_FILES) {
     if {[string match ctp_partition_* [file tail $file]]} {
@@ -228,21 +244,27 @@ proc partition_insertion {scene} {
       set text [read $channel]
       close $channel
       set values {}
-      foreach pattern {
-        {min_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}
-        {max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}
-      } {
+      foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {KIND_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"}]
         if {[regexp $pattern $text -> value]} {
-          lappend values $value
+          lappend values [expr {1.05 * $::partition_view_factor * $value}]
         }
       }
       if {[llength $values] == 2} {
-        set ::clock_partition_insertion($scene) [expr {1.05 * [mean $values]}]
-        return $::clock_partition_insertion($scene)
+        set ::clock_partition_range($scene) $values
+        return $values
       }
     }
   }
   utl::error FLW 975 "No partition clock tree delays in the $scene libraries"
+}
+
+# Mean insertion of the partition's own tree at a scene. Its gated flops, 59%
+# of them, sit a stage deeper than the others, so the mean lies at 0.63 of
+# the range (0.975 ns at ss and 0.363 ns at ff in run r4).
+proc partition_insertion {scene} {
+  lassign [partition_view_range $scene] first last
+  return [expr {$first + 0.63 * ($last - $first)}]
 }
 
 # The branch whose driver a clock pin's tree starts at
@@ -335,6 +357,14 @@ proc flat_mean {means scene sinks} {
   }
   return [expr {$total / $count}]
 }
+# 1 for a tap whose driver or first delay cell hangs on the root tier
+proc behind_tier {branch} {
+  set cells [dict get $::clock_chains $branch]
+  set input [expr {[llength $cells] ? [[lindex $cells 0] findITerm A] : [dict get $::clock_drivers $branch]}]
+  set driver [[$input getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [[$driver getInst] getName] eq "clock_root_tier"}]
+}
+
 # Schedule
 # Every branch but the two groups runs at the flat mean, and each group at its
 # offset from it. A branch is delayed by clkbuf_2 cells; the latest branch
@@ -381,7 +411,7 @@ proc clock_rounds {stage {parasitics placement} {max_rounds 6}} {
     # shift is the least that lets every branch reach its time.
     set cell_delay $::clock_cell_delay
     set shift [tcl::mathfunc::max {*}[lmap {branch need} $needs {
-      set late [expr {-[llength [dict get $::clock_chains $branch]] * $cell_delay - $need}]
+      set late [expr {-([llength [dict get $::clock_chains $branch]] + [behind_tier $branch]) * $cell_delay - $need}]
       expr {$late > 0.6 * $cell_delay ? $late : min($late, 0.0)}
     }]]
     set changes {}

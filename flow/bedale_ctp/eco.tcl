@@ -96,6 +96,23 @@ set ::clock_routed 1
 set start [clock seconds]
 set means [branch_means $::clock_sinks]
 set flat [flat_mean $means slow $::clock_sinks]
+
+# Delay of one cell at ss: the median of the tree's delay cells on the
+# extracted routes
+set cell_delays {}
+dict for {branch cells} $::clock_chains {
+  foreach cell $cells {
+    set input [dict get [scene_arrivals [get_pins [$cell getName]/A]] slow]
+    set output [dict get [scene_arrivals [get_pins [$cell getName]/X]] slow]
+    lappend cell_delays [expr {$output - $input}]
+  }
+}
+if {![llength $cell_delays]} {
+  utl::error FLW 987 "No delay cells found in the clock tree"
+}
+set cell_delay [lindex [lsort -real $cell_delays] [expr {[llength $cell_delays] / 2}]]
+set ::clock_cell_delay $cell_delay
+utl::info FLW 989 [format "ECO clock: flat mean %.3f ns at ss, delay cell %.3f ns (median of %d)" $flat $cell_delay [llength $cell_delays]]
 set group_changes [dict create]
 foreach branch $::clock_branch_names {
   if {[string match partition* $branch] || ![dict exists $::clock_schedule [regsub {\d+$} $branch {}]]} {
@@ -117,6 +134,77 @@ foreach branch $::clock_branch_names {
 }
 step_done clock_groups $start
 
+# Taps outside the groups on the extracted routes
+# In run r4 single taps moved by up to 0.3 ns between the schedule on the
+# global routes and extraction: arbiter4 came out 0.38 ns ahead of the flat
+# mean at ss and set the earliest sink, and partition2 0.15 ns behind it with
+# its latest flop at 3.569 ns. Every sink outside the groups should lie from
+# 0.3 ns ahead of the mean to 0.25 ns behind it, which keeps the skew within
+# 0.55 ns. A tap with its latest sink behind that window loses a delay cell,
+# or leaves the root tier where it has no cell left, and one with its earliest
+# sink ahead of it gains one, where its other end stays inside. A partition's
+# flops are taken from its timing view, scaled as in the schedule.
+set start [clock seconds]
+set window_early 0.3
+set window_late 0.25
+lassign [partition_view_range slow] partition_first partition_last
+set tier_delay 0.0
+if {[$block findInst clock_root_tier] ne "NULL"} {
+  set tier_delay [expr {[dict get [scene_arrivals [get_pins clock_root_tier/X]] slow]
+                        - [dict get [scene_arrivals [get_pins clock_root_tier/A]] slow]}]
+}
+set window_changes [dict create]
+
+# Taps with a trunk net over the slew limit get a repeater below and lose a
+# delay cell there, and the next pass judges them on a fresh extraction
+set slow_trunks {}
+foreach net [$block getNets] {
+  if {![regexp {^clock_(.+)_(driver|trunk\d+)_out$} [$net getName] -> branch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]
+        && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 0.7} {
+      lappend slow_trunks $branch
+      break
+    }
+  }
+}
+foreach branch $::clock_branch_names {
+  if {[dict exists $::clock_schedule [regsub {\d+$} $branch {}]] || $branch in $slow_trunks} {
+    continue
+  }
+  set times {}
+  foreach pin [dict get $::clock_sinks $branch] {
+    set arrivals [scene_arrivals $pin]
+    if {[dict exists $arrivals slow]} {
+      lappend times [dict get $arrivals slow]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  if {[string match partition* $branch]} {
+    set earliest [expr {$earliest + $partition_first}]
+    set latest [expr {$latest + $partition_last}]
+  }
+  set cells [llength [dict get $::clock_chains $branch]]
+  set step_delay [expr {$cells ? $cell_delay : $tier_delay}]
+  set count 0
+  if {$latest > $flat + $window_late && ($cells || [behind_tier $branch]) && $earliest - $step_delay >= $flat - $window_early} {
+    set count -1
+  } elseif {$earliest < $flat - $window_early && $latest + $cell_delay <= $flat + $window_late} {
+    set count 1
+  }
+  if {$count} {
+    dict set window_changes $branch $count
+  }
+  if {$count || $latest > $flat + $window_late || $earliest < $flat - $window_early} {
+    utl::info FLW 983 [format "ECO tap %s: sinks %+.3f to %+.3f ns at ss from the flat mean %.3f, %d delay cells of %.3f ns, %+d" \
+      $branch [expr {$earliest - $flat}] [expr {$latest - $flat}] $flat $cells $cell_delay $count]
+  }
+}
+step_done tap_window $start
+
 # Late taps on the extracted routes (ECO_TRIM_LATE=1, off by default)
 # In run r2 the latest sinks at ss were one partition's flops (3.569 ns,
 # behind two delay cells at the root) and the log write-data registers behind
@@ -135,7 +223,7 @@ proc partition_latest {scene} {
       }
     }
   }
-  utl::error FLW 983 "No partition clock tree delay in the $scene libraries"
+  utl::error FLW 988 "No partition clock tree delay in the $scene libraries"
 }
 set trim_changes [dict create]
 if {[info exists ::env(ECO_TRIM_LATE)] && $::env(ECO_TRIM_LATE) eq "1"} {
@@ -173,7 +261,7 @@ if {[info exists ::env(ECO_TRIM_LATE)] && $::env(ECO_TRIM_LATE) eq "1"} {
 # A second pass of the stage on a clean result has nothing to do: it keeps
 # the database as it came
 if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0 && ![dict size $group_changes]
-    && ![dict size $trim_changes]} {
+    && ![dict size $window_changes] && ![dict size $trim_changes]} {
   utl::info FLW 991 "ECO: no slew, capacitance, hold, antenna or clock group change; the database is kept"
   write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -187,12 +275,15 @@ proc net_pins {net} {
     expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
   }]]
 }
+# Cells are kept by name: the database hands a new cell the handle of one
+# destroyed before it, and a delay cell put in after a bypass was then taken
+# for the old one and locked off the site grid (DPL-0006).
 proc take_snapshot {} {
   set ::masters [dict create]
   set ::locations [dict create]
   foreach inst [$::block getInsts] {
-    dict set ::masters $inst [[$inst getMaster] getName]
-    dict set ::locations $inst [$inst getLocation]
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::locations [$inst getName] [$inst getLocation]
   }
   set ::net_signatures [dict create]
   foreach net [$::block getNets] {
@@ -219,7 +310,16 @@ proc bypass_cell {cell} {
 # The clock group changes found above. A cell put in by the resizer (insert_buffer)
 # drives a signal net, which is made a clock net, so that global routing keeps
 # it on the clock layers.
-dict for {branch count} [dict merge $group_changes $trim_changes] {
+set clock_changes $group_changes
+foreach changes [list $window_changes $trim_changes] {
+  dict for {branch count} $changes {
+    dict incr clock_changes $branch $count
+  }
+}
+dict for {branch count} $clock_changes {
+  if {!$count} {
+    continue
+  }
   if {$count > 0} {
     change_delay $branch $count
     set cell [lindex [dict get $::clock_chains $branch] end]
@@ -229,6 +329,14 @@ dict for {branch count} [dict merge $group_changes $trim_changes] {
   } else {
     for {set step 0} {$step < -$count} {incr step} {
       set cells [dict get $::clock_chains $branch]
+      if {![llength $cells]} {
+        # Off the root tier onto the mux, both nets at the root
+        set input [dict get $::clock_drivers $branch]
+        $input disconnect
+        $input connect [[[$block findInst u_clocks.u_core_mux.u_cell] findITerm X] getNet]
+        utl::info FLW 974 "ECO: tap $branch leaves the root tier"
+        break
+      }
       bypass_cell [lindex $cells end]
       dict set ::clock_chains $branch [lrange $cells 0 end-1]
     }
@@ -292,6 +400,12 @@ foreach net [$block getNets] {
     }
   }
   if {$worst <= 0.7 || $driver eq "NULL" || ![llength $loads]} {
+    continue
+  }
+  # A tap whose delay changed in this pass waits for the next one, which
+  # measures it again
+  if {[dict exists $window_changes $branch]} {
+    utl::info FLW 997 [format "ECO: trunk %s at %.2f ns, left to the next pass after its tap's delay change" [$net getName] $worst]
     continue
   }
   lassign [$driver getAvgXY] found x0 y0
@@ -376,7 +490,8 @@ proc legalize_and_reroute {label} {
   set changed [dict create]
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $::masters $inst] || [dict get $::masters $inst] ne [[$inst getMaster] getName]} {
+    set name [$inst getName]
+    if {![dict exists $::masters $name] || [dict get $::masters $name] ne [[$inst getMaster] getName]} {
       dict set changed $inst 1
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -396,7 +511,8 @@ proc legalize_and_reroute {label} {
   check_placement -verbose
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   foreach inst [$block getInsts] {
-    if {[dict exists $::locations $inst] && [dict get $::locations $inst] ne [$inst getLocation]} {
+    set name [$inst getName]
+    if {[dict exists $::locations $name] && [dict get $::locations $name] ne [$inst getLocation]} {
       dict set changed $inst 1
     }
   }
