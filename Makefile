@@ -17,6 +17,7 @@ TOP_RESULTS := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/base
 # variant of its own
 TOP_FINAL := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco
 TOP_ECO1 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1
+TOP_ECO2 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco2
 
 # The top reads the partition's views from its placement (CI) or its final database (sign-off)
 PARTITION_VIEWS ?= 6_final
@@ -73,12 +74,14 @@ top-place: partition-abstract
 top-finish: partition-abstract
 	$(TOP_FLOW) finish
 
-# Two passes of the repair stage: the second repairs, on a fresh extraction,
-# what the first one's antenna diodes and reroutes left, and keeps a clean
-# database as it is
+# Three passes of the repair stage. The second repairs, on a fresh extraction,
+# what the first one's antenna diodes and reroutes left, and sets the clock
+# taps once more. The third changes no clock tap and only repairs what the
+# second one's reroutes left, and it keeps a clean database as it is.
 top-eco:
 	$(TOP_FLOW) eco ECO_VARIANT=eco1
-	$(TOP_FLOW) eco ECO_VARIANT=eco ECO_SOURCE=$(TOP_ECO1)/6_1_fill.odb
+	$(TOP_FLOW) eco ECO_VARIANT=eco2 ECO_SOURCE=$(TOP_ECO1)/6_1_fill.odb
+	$(TOP_FLOW) eco ECO_VARIANT=eco ECO_SOURCE=$(TOP_ECO2)/6_1_fill.odb ECO_CLOCK=0
 	$(TOP_FLOW) eco_finish
 
 # Hand-off views of the top from its final database: GDS, LEF with the pins'

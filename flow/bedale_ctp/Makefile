@@ -104,6 +104,7 @@ ECO_SOURCE ?= $(RESULTS)/6_final.odb
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 ECO_TRIM_LATE ?= 0
+ECO_CLOCK ?= 1
 ECO_RESULTS = $(WORK_HOME)/results/sky130hd/bedale_ctp/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=4 PARTITIONS=$(PARTITIONS)
@@ -119,7 +120,7 @@ eco: $(ECO_SOURCE)
 	if [ -z "$(ECO_SPEF_SLOW)" ]; then \
 	  EXTRACT_DB=$(ECO_SOURCE) EXTRACT_OUT=$(ECO_EXTRACT) openroad -no_init -threads 4 -exit \
 	    $(PROJECT_ROOT)/scripts/extract.tcl > $(ECO_RESULTS)/extract.log; fi
-	env ECO_SOURCE=$(ECO_SOURCE) ECO_SDC=$(PROJECT_ROOT)/constraints/bedale_ctp.func.sdc ECO_TRIM_LATE=$(ECO_TRIM_LATE) \
+	env ECO_SOURCE=$(ECO_SOURCE) ECO_SDC=$(PROJECT_ROOT)/constraints/bedale_ctp.func.sdc ECO_TRIM_LATE=$(ECO_TRIM_LATE) ECO_CLOCK=$(ECO_CLOCK) \
 	  ECO_SPEF_SLOW=$(eco_spef_slow) ECO_SPEF_FAST=$(eco_spef_fast) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 

@@ -258,7 +258,15 @@ if {[info exists ::env(ECO_TRIM_LATE)] && $::env(ECO_TRIM_LATE) eq "1"} {
   step_done late_taps $start
 }
 
-# A second pass of the stage on a clean result has nothing to do: it keeps
+# The last pass changes no clock tap
+if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) eq "0"} {
+  utl::info FLW 968 "ECO: clock taps left as they are in this pass ([dict size $group_changes] group and [dict size $window_changes] window changes found)"
+  set group_changes [dict create]
+  set window_changes [dict create]
+  set trim_changes [dict create]
+}
+
+# A later pass of the stage on a clean result has nothing to do: it keeps
 # the database as it came
 if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0 && ![dict size $group_changes]
     && ![dict size $window_changes] && ![dict size $trim_changes]} {
