@@ -258,6 +258,34 @@ if {[info exists ::env(ECO_TRIM_LATE)] && $::env(ECO_TRIM_LATE) eq "1"} {
   step_done late_taps $start
 }
 
+# Shift-mode hold from the core tree into the readout tree
+# In the shift mode scan_clk runs through both clock muxes, so the paths from
+# core-clock registers into the readout clock's synchronizers become paths of
+# one clock. The root tier moved the core tree about 0.3 ns earlier at ss, and
+# in run r6 one of them missed hold in sign-off by 0.057 ns (write_gray[0] into
+# the write pointer's synchronizer). The functional constraints declare the
+# crossing asynchronous, so no repair here sees it, and each such synchronizer
+# input gets a delay cell once, as the tree step gives the paths the other way.
+set core_registers [all_registers -clock [get_clocks clk_core] -edge_triggered -cells]
+set crossing_pins {}
+foreach pin [all_registers -clock [get_clocks clk_ro] -edge_triggered -data_pins] {
+  set name [get_full_name $pin]
+  if {![string match *_sync.*/D $name]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match shift_hold_ro* [[$driver getInst] getName]]} {
+    continue
+  }
+  foreach source [get_cells -quiet [get_fanin -to $pin -startpoints_only -only_cells -flat]] {
+    if {[lsearch -exact $core_registers $source] >= 0} {
+      lappend crossing_pins $pin
+      break
+    }
+  }
+}
+utl::info FLW 959 "ECO: [llength $crossing_pins] readout-clock synchronizer inputs fed by core-clock registers get a delay cell"
+
 # The last pass changes no clock tap
 if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) eq "0"} {
   utl::info FLW 968 "ECO: clock taps left as they are in this pass ([dict size $group_changes] group and [dict size $window_changes] window changes found)"
@@ -269,7 +297,7 @@ if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) eq "0"} {
 # A later pass of the stage on a clean result has nothing to do: it keeps
 # the database as it came
 if {$::violators == 0 && $::worst_hold >= 0 && $antennas_before == 0 && ![dict size $group_changes]
-    && ![dict size $window_changes] && ![dict size $trim_changes]} {
+    && ![dict size $window_changes] && ![dict size $trim_changes] && ![llength $crossing_pins]} {
   utl::info FLW 991 "ECO: no slew, capacitance, hold, antenna or clock group change; the database is kept"
   write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -351,6 +379,12 @@ dict for {branch count} $clock_changes {
   }
   utl::info FLW 984 [format "ECO clock tap %s: %+d delay cells, %d now" $branch $count \
     [llength [dict get $::clock_chains $branch]]]
+}
+
+foreach pin $crossing_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name shift_hold_ro_
 }
 
 # Repairs
