@@ -3,7 +3,9 @@ Bedale-CTP design review
 
 The plan was checked against the requirements before design work. Each finding below was shown with a failing case,
 and the plan was fixed before the specification was written. A second reading of the plan and the requirements added
-five more cases (R9 to R13), and a check of the top's clock trunk and its budget seven more (R14 to R20). The bench
+five more cases (R9 to R13), a check of the top's clock trunk and its budget seven more (R14 to R20), and a reading
+of the root tier, the new clock budget and the repair stage's sink window against the requirements nine more (R21 to
+R29), before run r5 was built. Run r6 added one more (R30). The bench
 runs named below are tests of the top-level testbench (``+test=NAME``), and the whole bench passed in the top's
 sign-off of run r4.
 
@@ -168,6 +170,72 @@ sign-off of run r4.
      - low
      - A partition's delay cells all stand at the root, in front of its driver.
      - ``clock_procs.tcl`` (``change_delay``), and sign-off's electrical check on the routed top, run t4.
+   * - R21
+     - The repair stage's first rule for taps looked at each tap's mean. A partition's own flops spread over 0.27 ns,
+       so a partition 0.10 ns late inside the schedule's dead band and another 0.24 ns early would already give
+       0.62 ns of skew.
+     - high
+     - The rule works on each tap's earliest and latest sink, a partition's taken from its timing view, and keeps
+       every sink between 0.3 ns ahead of the flat mean and 0.25 ns behind it where a cell can do so.
+     - the repair stage's tap lines (FLW-0983) and the own skew check at ss, trial t11 and run r6 (0.531 ns).
+   * - R22
+     - The first budget for the new tree did not add up to its total, and r4's drift from the global routes to
+       extraction put the projected latest sink near 3.45 ns.
+     - high
+     - The budget is stated as the path of a far partition that waits for nothing, plus the tap error that the
+       repair stage's window leaves and the partition's own spread above its mean.
+     - the own insertion check at ss, trial t11 and run r6 (3.326 ns).
+   * - R23
+     - The repair stage's flat mean was 0.067 ns below that of the own clock check on r4, because the partition's
+       tree came from the middle of its timing view, without its input edge and its skew towards the late end.
+     - medium
+     - The schedule takes both ends of the view 6% later and the mean at 0.63 of the range, from r4's flat timing.
+     - the repair stage's flat mean (FLW-0989) against the own check's register mean, trial t11 and run r6.
+   * - R24
+     - The repair stage's trunk rule could take out a delay cell that the tap rule had just added, the two rules'
+       changes to one tap replaced each other, and one message number stood for two messages.
+     - medium
+     - A tap with a slow trunk is left to the trunk rule and judged again in the next pass, changes to one tap are
+       summed, and the numbers are distinct.
+     - the repair stage's log lines (FLW-0983, FLW-0997, FLW-0998), trial t11.
+   * - R25
+     - A tap behind the root tier with no delay cell left could not go earlier, so a late one held every other tap
+       back.
+     - medium
+     - Before routing such a tap goes back onto the mux, and the schedule counts the tier as one step. The repair
+       stage moves a late one off the tier on the routed top.
+     - the ECO lines FLW-0974 of trial t11 (``log3`` and ``registers3`` left the tier, 0.53 and 0.31 ns late).
+   * - R26
+     - ``log_sram1`` sat 0.118 ns from its target after legalization, just inside the schedule's dead band.
+     - low
+     - The repair stage sets the groups again on the extracted routes.
+     - the own group checks at ss and ff, run r6 (-0.366 to -0.080 ns at ss).
+   * - R27
+     - The mux's load and the tier's net were not measured.
+     - low
+     - The own clock report gives the mux and the tier as segments of each latest sink's path.
+     - segments of the own clock check, trial t11 (mux 0.49 to 0.52 ns, tier 0.47 to 0.50 ns) and run r6 (mux 0.536 ns).
+   * - R28
+     - Hold at ff after the tree step fell from 0.043 to 0.013 ns on r4's placement, with 117 hold buffers.
+     - low
+     - Hold is repaired on the global routes and again in the repair stage.
+     - flat hold at ff in both modes and the hold-buffer check, run r6 (func +0.027 ns, 0.33% of the area; shift,
+       see R30).
+   * - R29
+     - The tier moves the core tree earlier by about 0.2 ns at ss, also in the shift mode.
+     - low
+     - No multicycle or false path is added. The delay cells on readout-to-core shift paths keep their margin.
+     - flat shift-mode hold at ss and ff, run r6. The reading looked only at the readout-to-core paths, and r6 failed
+       on a core-to-readout one (R30).
+   * - R30
+     - In the shift mode the write pointer's Gray bits, launched by the earlier core tree, reach the readout clock's
+       synchronizer 0.057 ns inside its hold time at ss (run r6, sign-off and the own flat timing). The functional
+       constraints declare the crossing asynchronous, so no hold repair saw it.
+     - high
+     - The repair stage puts one ``dlygate4sd3_1`` in front of each readout-clock synchronizer input fed by core-clock
+       registers. The crossing keeps its functional bound of 12.475 ns.
+     - the repair stage's FLW-0959 line and the own flat shift-mode hold on r6's database with the fix (*r5 and r6:
+       clean runs of the new clock tree*); a clean run of the fix is still to come.
 
 Verification notes
 ------------------

@@ -405,8 +405,9 @@ of ``link_data[0]`` in the late ss view was 0.05 ns shorter. ``make views-check`
 rows optimistic by more than 0.001 ns, 0 rows without figures``. It also failed on r4's own views, which have no early
 Liberty files, and on a copy without the setup arc of ``trig_in[0]`` at ff, where two rows had no path.
 
-The partition views inside the rebuilt top views are those of run r4, written by the old writer, and none of the
-checked ports reaches a partition. The typical corner's views were written but not checked. The partition's own
+The same check passed all 48 rows on the views of run r6 (commit 07850b2), which ``make views`` built with the new
+writer in r6's clone, again with 0.6 ps as the largest optimism. The partition views inside the rebuilt top views are
+those of run r4, written by the old writer, and none of the checked ports reaches a partition. The typical corner's views were written but not checked. The partition's own
 abstracts, which the top's flow and sign-off read, are still written by the old writer and so carry no derate. Their
 clock tree lies about 6% below flat timing at ss (the top's clock schedule scales them for that), and the flat timing
 of the own checks, which reads the partition's netlist, is what covers the paths across its edge.

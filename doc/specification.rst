@@ -380,6 +380,13 @@ Test
 ``scan_clk`` and the reset synchronizers are bypassed. ``scan_en`` selects shift. Scan capture is not a signed-off
 mode.
 
+With both trees on ``scan_clk``, the paths across the asynchronous crossings become paths of one clock and must meet
+hold in the shift mode. The functional constraints declare the crossings asynchronous, so the flow's hold repair does
+not see them. Every core-clock register fed by the readout clock gets a delay cell at the tree step, and every
+readout-clock synchronizer input fed by core-clock registers gets one in the repair stage. The second rule came after
+run r6, in which the earlier core tree of the root tier left the write pointer's synchronizer 0.057 ns short of hold at
+ss.
+
 The flow replaces flops by scan flops and stitches the chains by location after global placement. Each partition has one
 chain of its own through all its flops (865 in run p1). The top has eight chains, from ``scan_in[c]`` to
 ``scan_out[c]``, and each clock gets chains of its own, so no chain needs a lockup latch.
@@ -461,8 +468,9 @@ Clock tree and scheduled skew
 
 Each level builds its own ``clk_core`` tree. The partition's tree is kept short, and the top delivers the partition's
 clock pin early by its insertion delay. The flat insertion delay must stay within 3.5 ns at every sink and the skew
-within 0.6 ns outside the scheduled groups. Run r4 misses both at ss, with 3.569 ns at the latest sink and 0.638 ns of
-skew. Flat timing across both levels is measured by our own script from each level's final netlist and parasitics.
+within 0.6 ns outside the scheduled groups. Run r4 (release 1.0) missed both at ss, with 3.569 ns at the latest sink
+and 0.638 ns of skew, and run r6, with the root tier and the repair stage's sink window described below, met both
+with 3.326 ns and 0.531 ns. Flat timing across both levels is measured by our own script from each level's final netlist and parasitics.
 
 The top's tree is a trunk with taps. The ``clk_core`` pin is in the middle of the north edge, and the test clock mux
 (``mux2_8``) stands next to it. Every ``clk_core`` sink hangs on a tap, and each tap has a ``clkbuf_16`` driver at the

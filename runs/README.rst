@@ -207,3 +207,58 @@ each run is in the file named in the first column.
      - 0
      - 178,631 (top)
      - 5,527 (top, sign-off count)
+   * - ``t8_t11_root_tier.rst`` (t8, t9, t10, p9)
+     - bedale_ctp and ctp_partition on r4's placement
+     - uncommitted trials
+     - tree step (dynamic tier, ``buf_16`` tree, static tier; partition with ``buf_16`` and lighter gate roots)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``t8_t11_root_tier.rst`` (e9)
+     - bedale_ctp
+     - uncommitted trial (window of 0.35 ns ahead and 0.2 ns behind the mean, no exit from the tier)
+     - first pass of the repair stage with the sink window on r4's routed top, own clock check only
+     - -
+     - +1.570 (stage's own figure)
+     - +0.070 at ff (stage's own figure)
+     - -
+     - 0 (25 slew pins)
+     - -
+     - -
+   * - ``t8_t11_root_tier.rst`` (t11)
+     - bedale_ctp on r4's placement and partition
+     - uncommitted trial close to 667ee51 (first pass as e9), third pass 07850b2
+     - GDS and three passes of the repair stage, own clock check only
+     - -
+     - +1.750 (stage's own figure)
+     - +0.042 at ff (stage's own figure)
+     - 0
+     - 0 (no slew pin, no antenna net)
+     - -
+     - -
+   * - ``r6_clock_design.rst`` (r5)
+     - both levels, 7 partitions
+     - 667ee51
+     - make signoff from a clean checkout, stopped during the top's flow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r6_clock_design.rst`` (r6)
+     - both levels, 7 partitions
+     - 07850b2
+     - make signoff from a clean checkout: partition SIGNOFF PASS, top SIGNOFF FAIL on one shift-mode hold path
+     - 0 / 0
+     - +1.668 (top sign-off), +2.046 (partition)
+     - -0.057 at ss in the shift mode (top), +0.175 (partition)
+     - 0
+     - 0 (no slew pin, no antenna net)
+     - 176,880 (top)
+     - -
