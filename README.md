@@ -42,7 +42,7 @@ The table gives each target against the figure of the run that measured it (reco
 | coverage | 90% lines and branches | top 99.42% / 99.35%, partition 98.50% / 98.59% | r4, 2422f12 | met |
 | mutants | bars of sign-off | caught: top 96.7% of all and 95.0% of control mutants, partition 96.7% and 90.0% | r4, 2422f12 | met |
 | sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; top PASS, 30 checks (r4). r6: partition PASS; top FAIL on slack, one shift-mode hold path at -0.057 ns | r4, 2422f12; r6, 07850b2 | met in 1.0 |
-| hand-off views against flat timing | no arc optimistic | 48 rows (one port of each of six interfaces, setup and hold or late and early, both edges, ss and ff) within 1 ps on views rebuilt from r4's databases; r4's own views were up to 0.276 ns optimistic | r4 databases, 8c19a22 | met with the new writer |
+| hand-off views against flat timing | no arc optimistic | 48 rows (one port of each of six interfaces, setup and hold or late and early, both edges, ss and ff) within 1 ps on views rebuilt from r4's databases and on r6's views; r4's own views were up to 0.276 ns optimistic | r4 databases, 8c19a22; r6, 07850b2 | met with the new writer |
 
 The SRAMs have only typical-corner views, so every figure that rests on them (their timing at ss and ff, power, IR
 drop) is an estimate.
