@@ -97,8 +97,15 @@ setup, shift mode, ss / ff          +21.745 /        +21.745 /
 ==================================  ===============  ===============
 
 The fourth pass logged ``4 readout-clock synchronizer inputs fed by core-clock registers get a delay cell`` and ended
-with no slew, capacitance or antenna violation. Sign-off was not run on this database, and the clock checks were not
-run again on it, since the pass changes no clock tap.
+with no slew, capacitance or antenna violation. Sign-off's slack check alone (``signoff run --only slack``, in a
+scratch clone whose build folder held this database and r6's partition) then passed::
+
+    PASS  slack        42 of 42 items passed, 68 s
+    figures: period_ns=12.475 setup_slack_ns=1.6682 hold_slack_ns=0.027034
+    SIGNOFF PARTIAL bedale_ctp (not signed off): 1 passed; not run: lock, design, bench, ...
+
+No other sign-off check ran on it, and the clock checks were not run again, since the pass changes no clock tap. In a
+clean run the rule acts in the first pass, together with the clock changes, and not in a pass of its own.
 
 ``make views`` and ``make views-check`` ran on r6's databases in its clone afterwards. Every view was built, and the
 check passed all 48 rows, the largest optimism 0.6 ps.
