@@ -234,8 +234,9 @@ sign-off of run r4.
      - high
      - The repair stage puts one ``dlygate4sd3_1`` in front of each readout-clock synchronizer input fed by core-clock
        registers. The crossing keeps its functional bound of 12.475 ns.
-     - the repair stage's FLW-0959 line and the own flat shift-mode hold on r6's database with the fix (*r5 and r6:
-       clean runs of the new clock tree*); a clean run of the fix is still to come.
+     - the repair stage's FLW-0959 line, the own flat shift-mode hold (+0.292 / +0.027 ns at ss / ff) and sign-off's
+       slack check alone (hold +0.027 ns) on r6's database with the fix (*r5 and r6: clean runs of the new clock
+       tree*); a clean run of the fix is still to come.
 
 Verification notes
 ------------------

@@ -19,7 +19,9 @@ missed two targets of the specification that sign-off does not measure, the flat
 against 3.5 ns) and the skew outside the scheduled groups (0.638 ns against 0.6 ns). A fifth design of the tree, a
 root tier behind the test clock mux with a sink window in the repair stage, meets both in run r6 (commit 07850b2,
 3.326 ns and 0.531 ns), but r6's top sign-off failed on one shift-mode hold path that the earlier core tree created
-(-0.057 ns at ss), so no release 1.1 is declared yet. The fix of that path is committed and waits for its clean run.
+(-0.057 ns at ss), so no release 1.1 is declared yet. The fix of that path is committed, and on r6's database it
+gives +0.292 ns of flat shift-mode hold at ss and a passing slack check in sign-off, but it still waits for its clean
+run.
 The table gives each target against the figure of the run that measured it (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run, commit | state |
