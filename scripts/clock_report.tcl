@@ -147,7 +147,17 @@ proc clock_segments {label pin} {
   set sums [dict create]
   set order {}
   set arrival ""
+  # The path that the report picks may start at the falling edge (an SRAM
+  # launches its read data there), so the edge and its time are noted and the
+  # latency counts from it.
+  set edge ""
+  set edge_time ""
   foreach line [split $text "\n"] {
+    if {$edge eq "" && [regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock\s+\S+\s+\((rise|fall) edge\)} $line -> time kind]} {
+      set edge $kind
+      set edge_time $time
+      continue
+    }
     if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> delay time name]} {
       set instance [regsub {/[^/]*$} $name {}]
       set segment [segment_of $instance]
@@ -162,11 +172,12 @@ proc clock_segments {label pin} {
       }
     }
   }
-  if {$arrival eq ""} {
-    figure "segments of $label" "no clock path found to [get_full_name $pin]" "a clock path" 0
+  if {$arrival eq "" || $edge eq ""} {
+    figure "segments of $label" "no clock path or no clock edge found to [get_full_name $pin]" "a clock path" 0
     return
   }
-  puts "      segments of $label ([get_full_name $pin], [format %.3f $arrival] ns):\
+  puts "      segments of $label ([get_full_name $pin], [format %.3f [expr {$arrival - $edge_time}]] ns after the\
+$edge edge):\
 [join [lmap segment $order {format "%s %.3f" $segment [dict get $sums $segment]}] {, }]"
 }
 if {$level eq "bedale_ctp"} {
