@@ -7,7 +7,7 @@ five more cases (R9 to R13), a check of the top's clock trunk and its budget sev
 of the root tier, the new clock budget and the repair stage's sink window against the requirements nine more (R21 to
 R29), before run r5 was built. Run r6 added one more (R30). The bench
 runs named below are tests of the top-level testbench (``+test=NAME``), and the whole bench passed in the top's
-sign-off of run r4.
+sign-off of runs r4 and r7.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +177,22 @@ sign-off of run r4.
      - high
      - The rule works on each tap's earliest and latest sink, a partition's taken from its timing view, and keeps
        every sink between 0.3 ns ahead of the flat mean and 0.25 ns behind it where a cell can do so.
-     - the repair stage's tap lines (FLW-0983) and the own skew check at ss, trial t11 and run r6 (0.531 ns).
+     - the repair stage's tap lines (FLW-0983) and the own skew check at ss, trial t11, run r6 (0.531 ns) and run r7
+       (0.530 ns).
    * - R22
      - The first budget for the new tree did not add up to its total, and r4's drift from the global routes to
        extraction put the projected latest sink near 3.45 ns.
      - high
      - The budget is stated as the path of a far partition that waits for nothing, plus the tap error that the
        repair stage's window leaves and the partition's own spread above its mean.
-     - the own insertion check at ss, trial t11 and run r6 (3.326 ns).
+     - the own insertion check at ss, trial t11, run r6 (3.326 ns) and run r7 (3.325 ns).
    * - R23
      - The repair stage's flat mean was 0.067 ns below that of the own clock check on r4, because the partition's
        tree came from the middle of its timing view, without its input edge and its skew towards the late end.
      - medium
      - The schedule takes both ends of the view 6% later and the mean at 0.63 of the range, from r4's flat timing.
-     - the repair stage's flat mean (FLW-0989) against the own check's register mean, trial t11 and run r6.
+     - the repair stage's flat mean (FLW-0989) against the own check's register mean, trial t11, runs r6 and r7
+       (3.085 ns in r7's third pass, the same as the own check's).
    * - R24
      - The repair stage's trunk rule could take out a delay cell that the tap rule had just added, the two rules'
        changes to one tap replaced each other, and one message number stood for two messages.
@@ -209,7 +211,7 @@ sign-off of run r4.
      - ``log_sram1`` sat 0.118 ns from its target after legalization, just inside the schedule's dead band.
      - low
      - The repair stage sets the groups again on the extracted routes.
-     - the own group checks at ss and ff, run r6 (-0.366 to -0.080 ns at ss).
+     - the own group checks at ss and ff, run r6 (-0.366 to -0.080 ns at ss) and run r7 (-0.365 to -0.077 ns).
    * - R27
      - The mux's load and the tier's net were not measured.
      - low
@@ -220,13 +222,13 @@ sign-off of run r4.
      - low
      - Hold is repaired on the global routes and again in the repair stage.
      - flat hold at ff in both modes and the hold-buffer check, run r6 (func +0.027 ns, 0.33% of the area; shift,
-       see R30).
+       see R30) and run r7 (+0.027 ns in both modes, 0.34%).
    * - R29
      - The tier moves the core tree earlier by about 0.2 ns at ss, also in the shift mode.
      - low
      - No multicycle or false path is added. The delay cells on readout-to-core shift paths keep their margin.
-     - flat shift-mode hold at ss and ff, run r6. The reading looked only at the readout-to-core paths, and r6 failed
-       on a core-to-readout one (R30).
+     - flat shift-mode hold at ss and ff, runs r6 and r7. The reading looked only at the readout-to-core paths, and r6
+       failed on a core-to-readout one (R30).
    * - R30
      - In the shift mode the write pointer's Gray bits, launched by the earlier core tree, reach the readout clock's
        synchronizer 0.057 ns inside its hold time at ss (run r6, sign-off and the own flat timing). The functional
@@ -236,7 +238,8 @@ sign-off of run r4.
        registers. The crossing keeps its functional bound of 12.475 ns.
      - the repair stage's FLW-0959 line, the own flat shift-mode hold (+0.292 / +0.027 ns at ss / ff) and sign-off's
        slack check alone (hold +0.027 ns) on r6's database with the fix (*r5 and r6: clean runs of the new clock
-       tree*); a clean run of the fix is still to come.
+       tree*), and the clean run r7 (*r7: release run of release 1.1*): FLW-0959 in the first pass for 4 inputs,
+       flat shift-mode hold +0.291 / +0.027 ns at ss / ff, sign-off's slack check passed (hold +0.027 ns).
 
 Verification notes
 ------------------

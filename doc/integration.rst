@@ -2,20 +2,21 @@ Bedale-CTP integration notes
 ============================
 
 ``bedale_ctp`` is a hard block of 3095.80 x 2064.48 um in sky130hd. It holds eight SRAM macros, ``PARTITIONS`` copies
-of the hardened ``ctp_partition`` (seven in run r4) and 11,537 standard cells of its own (run r4), and its GDS already
+of the hardened ``ctp_partition`` (seven in run r7) and 11,434 standard cells of its own (run r7), and its GDS already
 contains the macros' and the partitions' layout. Signals are routed on met1 to met4 and the supply grid ends on met5.
 The abstract LEF obstructs met1 to met5 over the whole outline, so the chip routes no wire across the block. The
 function is in *Bedale-CTP specification* and every port and register in *Bedale-CTP interface*.
 
-The figures in these notes come from run r4, the release run, which ran ``make signoff`` from a clean checkout of the
-release commit 2422f12 and signed off both levels. They are of its routed top after the repair stage and of its
-partition.
+The figures in these notes come from run r7, the release run of release 1.1, which ran ``make signoff`` from a clean
+checkout of the release commit 7547c69, signed off both levels and passed every own check. They are of its routed top
+after the repair stage and of its partition, except where a section names another run.
 
 Pins
 ----
 
 Every signal pin sits on the die edge in one of six groups, placed next to the logic it serves. The counts, shapes and
-places below are read from the final database of run r4. Coordinates are in um from the lower left corner of the die,
+places below are read from the final database of run r4. The placed database of run r7 is the same file as r4's (equal
+md5 sums), and no later stage moves a pin. Coordinates are in um from the lower left corner of the die,
 along the edge.
 
 =====  =====  ====  ===========================================================  ==================  =====  ============
@@ -63,12 +64,14 @@ The ``clk_core`` tree is a trunk with taps, built by our own scripts (*Bedale-CT
 scheduled skew*). The test clock mux (``mux2_8``) stands next to the pin in the middle of the north edge, and every
 tap has a ``clkbuf_16`` driver there, which drives the tap's trunk wire on met3 and met4 with a repeater where the wire
 would load it with more than 0.42 pF. Below the trunk a tap has a tap buffer and leaf buffers. Delay cells
-(``clkbuf_2``) hold every tap back to the latest one, except the SRAM groups, which are scheduled early on purpose (see
-*Offset schedule and hold buffers*). Each partition's clock pin is a tap of its own, and the partition's own tree
-follows it. The ``clk_ro`` tree is built by the flow's tree step from its pin on the south edge. ``scan_clk`` enters
-both trees through the test clock muxes.
+(``clkbuf_2``) hold the taps back to the flat mean, except the SRAM groups, which are scheduled early on purpose (see
+*Offset schedule and hold buffers*). The taps that wait three delay cells or more hang on a root tier, one
+``clkbuf_16`` behind the mux, so that the mux drives only the taps near the mean. The repair stage on the routed top
+keeps every sink outside the groups from 0.3 ns ahead of the flat mean to 0.25 ns behind it. Each partition's clock
+pin is a tap of its own, and the partition's own tree follows it. The ``clk_ro`` tree is built by the flow's tree step
+from its pin on the south edge. ``scan_clk`` enters both trees through the test clock muxes.
 
-The insertion delays below are of run r4. The late arrivals are from our own flat timing of both levels, over the
+The insertion delays below are of run r7. The late arrivals are from our own flat timing of both levels, over the
 registers and partition flops outside the scheduled groups. The mean arrival is sign-off's. It lies midway between
 early and late arrival, averaged over the top's registers, and it is the reference of the port budgets.
 
@@ -76,18 +79,18 @@ early and late arrival, averaged over the top's registers, and it is the referen
 clock pin      place              late arrival at ss_100C_1v60,    late arrival at ff_n40C_1v95,    mean arrival, ss / ff
                                   mean (range)                     mean (range)
 =============  =================  ==============================  ==============================  ====================
-``clk_core``   north, x 1577.11   3.322 ns (2.931 to 3.569)       1.220 ns (1.082 to 1.296)       3.067 / 1.129 ns
-``clk_ro``     south, x 1534.79   not measured                    not measured                    2.058 / 0.727 ns
-``scan_clk``   north, x 1576.19   not measured                    not measured                    3.418 / 1.252 ns
+``clk_core``   north, x 1577.11   3.085 ns (2.795 to 3.325)       1.152 ns (1.057 to 1.232)       2.880 / 1.077 ns
+``clk_ro``     south, x 1534.79   not measured                    not measured                    2.094 / 0.739 ns
+``scan_clk``   north, x 1576.19   not measured                    not measured                    3.243 / 1.202 ns
                                                                                                   (shift mode)
 =============  =================  ==============================  ==============================  ====================
 
 The chip's own flops that talk to the block should be clocked when the block's registers are, so the chip's tree has
-to deliver ``clk_core`` to the block's pin early by the block's insertion, about 3.1 ns at ss and 1.1 ns at ff. The
-latest ``clk_core`` sink at ss (3.569 ns) misses the 3.5 ns limit of the specification, and the skew outside the groups
-(0.638 ns) misses its 0.6 ns limit. Both are open items. The latest sinks are partition flops. Each partition's tap
-is balanced to the flat mean of about 3.3 ns, its own tree spreads its flops over about 0.26 ns, and the partitions
-furthest from the pin reach their tap with no delay cell to spare.
+to deliver ``clk_core`` to the block's pin early by the block's insertion, about 2.9 ns at ss and 1.1 ns at ff. The
+latest ``clk_core`` sink at ss (3.325 ns, a register of the log's write side) is within the 3.5 ns limit of the
+specification, and the skew outside the groups (0.530 ns) within its 0.6 ns limit. In release 1.0 (run r4) they were
+3.569 ns and 0.638 ns, and both limits were missed. The latest partition flop is one of ``g_partition[4]``, the
+partition furthest from the pin, at 3.298 ns.
 
 Port budgets
 ------------
@@ -116,22 +119,23 @@ resets are asynchronous and reach only their synchronizers. Inside the block eac
 pin, without clock latency, and has no hold check.
 
 Every delay counts from the mean clock arrival at the block's registers, not from the clock pin. For example, data on
-``trig_in`` launched by a chip flop whose clock edge comes with the block's mean arrival (3.067 ns after the edge at
-the ``clk_core`` pin at ss, run r4) must reach the pin within 5.6 ns of that edge, and must not change before it. A
+``trig_in`` launched by a chip flop whose clock edge comes with the block's mean arrival (2.880 ns after the edge at
+the ``clk_core`` pin at ss, run r7) must reach the pin within 5.6 ns of that edge, and must not change before it. A
 chip that balances its tree to the block's register mean, as above, gets the budgets as they are.
 
 The Liberty views give the port checks against the clock pin and carry the tree as clock-tree-path arcs, so the chip's
 timing with the views needs no reference point. The budgets must not be read as counting from the pin. On views built
-from the database of run t4, the hold check of ``trig_in[0]`` at ss wants its data to stay about 1.0 ns past the
-``clk_core`` edge at the pin, which a minimum input delay of 0 counted from the pin would miss. This figure is of t4
-and was not repeated on the views of run r4.
+from the databases of run r7, the hold check of ``trig_in[0]`` at ss wants its data to stay 1.958 ns past the
+``clk_core`` edge (rising pin; 1.856 ns for a falling one), counted from the ideal edge ahead of the clock pin's
+driving cell, which a minimum input delay of 0 counted from the pin would miss. At ff it is 0.824 ns (``make
+views-check``, r7).
 
 Power
 -----
 
 The block has one supply pair: ``VDD`` and ``VSS`` at the pins, ``VPWR`` and ``VGND`` on the cells and ``vccd1`` and
 ``vssd1`` on the SRAMs, all joined in the grid. Met5 straps run from the west to the east die edge, and each strap end
-is a supply pin (run r4):
+is a supply pin (run r4; the grid is built at the floorplan, and r7's placed database is the same file as r4's):
 
 =====  ====  =======================  ==================================================================
 net    pins  layer and shape          place
@@ -145,8 +149,8 @@ VSS    150   met5, 1.6 x 1.6 um       75 on each of the west and east edges, y 2
 The chip's grid must continue every strap at both edges. The static IR-drop analysis of sign-off feeds the block at
 exactly these points, one source 0.5 um inside the edge at each strap end, and no supply enters anywhere else. The
 3% static drop per rail is shared between the levels: 2% inside the top and 1% inside each partition, with each SRAM
-taken at 5 mW. Sign-off of run r4 gave a power of 97.68 mW at tt, 72.64 mW of it in the SRAM and partition views,
-and a static drop of 0.26% (4.75 mV).
+taken at 5 mW. Sign-off of run r7 gave a power of 97.42 mW at tt, 72.64 mW of it in the SRAM and partition views,
+and a static drop of 0.26% (4.73 mV).
 
 Resets
 ------
@@ -180,8 +184,9 @@ Scan
 The block has eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by location after placement. Each clock has
 chains of its own, so no chain needs a lockup latch. Each core chain holds one partition, which enters the chain behind
 its select register (``u_config.reg_select[p]``). Every chain shifts on ``scan_clk`` (50 ns) with ``scan_mode`` and
-``scan_en`` high, and a load takes 1,184 cycles. The lengths and order below are of run r4 at seven partitions, and the
-lengths were confirmed by the scan shift simulation of the final netlist.
+``scan_en`` high, and a load takes 1,184 cycles. The lengths and order below are of run r4 at seven partitions. The
+chains are stitched at placement, where r7's database is the same file as r4's, and the scan shift simulation of r7's
+final netlist gave the same lengths.
 
 =====  ============  =====  ==================  ==========================================================
 chain  tree          flops  partition           order
@@ -229,38 +234,38 @@ Offset schedule and hold buffers
 --------------------------------
 
 ``make signoff`` and ``make own-checks`` write the offset schedule and hold-buffer tables of their run to
-``build/own/handoff.rst``. The tables below are those of the release run r4.
+``build/own/handoff.rst``. The tables below are those of the release run r7.
 
 The SRAM groups take their clock early by design. Each group's target is an offset of its mean arrival from the mean
 of the registers outside the groups, and every sink of the group must lie within 0.25 ns of the target and within
-1.5 ns of the register mean. The register mean was 3.322 ns at ss and 1.220 ns at ff. Latencies and offsets are in ns.
+1.5 ns of the register mean. The register mean was 3.085 ns at ss and 1.152 ns at ff. Latencies and offsets are in ns.
 
-.. table:: Offset schedule, release run r4
+.. table:: Offset schedule, release run r7
 
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
    group     corner        sinks  target latency  achieved latency  target offset  achieved offset  offset range (spread)     within 1.5 ns  within 0.25 ns
                                                                                                                               of the mean    of target
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
-   bg_sram   ss_100C_1v60  36     2.322           2.331             -1.000         -0.991           -1.021 to -0.951 (0.070)  PASS           PASS
-   log_sram  ss_100C_1v60  132    3.022           3.003             -0.300         -0.319           -0.452 to -0.230 (0.222)  PASS           PASS
-   bg_sram   ff_n40C_1v95  36     0.820           0.857             -0.400         -0.363           -0.376 to -0.347 (0.029)  PASS           PASS
-   log_sram  ff_n40C_1v95  132    1.100           1.109             -0.120         -0.111           -0.176 to -0.064 (0.112)  PASS           PASS
+   bg_sram   ss_100C_1v60  36     2.085           2.058             -1.000         -1.027           -1.151 to -0.958 (0.193)  PASS           PASS
+   log_sram  ss_100C_1v60  132    2.785           2.868             -0.300         -0.217           -0.365 to -0.077 (0.288)  PASS           PASS
+   bg_sram   ff_n40C_1v95  36     0.752           0.761             -0.400         -0.391           -0.434 to -0.366 (0.068)  PASS           PASS
+   log_sram  ff_n40C_1v95  132    1.032           1.058             -0.120         -0.093           -0.163 to -0.051 (0.112)  PASS           PASS
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
 
-Every group meets its target at both corners. The east port registers carry no offset. In run r4 none of the 84 is in
-a group, and the furthest is 0.103 ns from the register mean at ss and 0.019 ns at ff, against a limit of 0.3 ns.
+Every group meets its target at both corners. The east port registers carry no offset. In run r7 none of the 84 is in
+a group, and the furthest is 0.097 ns from the register mean at ss and 0.036 ns at ff, against a limit of 0.3 ns.
 
 Hold buffers are the cells that hold repair inserted and the delay cells, and the standard-cell area leaves out the
 SRAMs, antenna diodes, taps, decaps and fill. The flat row counts the top's own cells and seven copies of the partition.
 
-.. table:: Hold-buffer area, release run r4
+.. table:: Hold-buffer area, release run r7
 
    ======================================  ============  ======================  ======  ========================  =====  ========
    level                                   hold buffers  hold-buffer area (um2)  cells   standard-cell area (um2)  share  under 8%
    ======================================  ============  ======================  ======  ========================  =====  ========
    ``ctp_partition``                       2             37.5                    3,905   55,829.8                  0.07%  PASS
-   ``bedale_ctp``, own cells               190           1,874.3                 11,537  173,341.2                 1.08%  PASS
-   flat, ``bedale_ctp`` and 7 partitions   204           2,137.1                 38,872  564,149.8                 0.38%  PASS
+   ``bedale_ctp``, own cells               167           1,646.6                 11,434  172,556.7                 0.95%  PASS
+   flat, ``bedale_ctp`` and 7 partitions   181           1,909.4                 38,769  563,365.3                 0.34%  PASS
    ======================================  ============  ======================  ======  ========================  =====  ========
 
 Views
@@ -405,9 +410,11 @@ of ``link_data[0]`` in the late ss view was 0.05 ns shorter. ``make views-check`
 rows optimistic by more than 0.001 ns, 0 rows without figures``. It also failed on r4's own views, which have no early
 Liberty files, and on a copy without the setup arc of ``trig_in[0]`` at ff, where two rows had no path.
 
-The same check passed all 48 rows on the views of run r6 (commit 07850b2), which ``make views`` built with the new
-writer in r6's clone, again with 0.6 ps as the largest optimism. The partition views inside the rebuilt top views are
-those of run r4, written by the old writer, and none of the checked ports reaches a partition. The typical corner's views were written but not checked. The partition's own
+The same check passed all 48 rows on the views of run r6 (commit 07850b2) and on those of the release run r7 (commit
+7547c69), which ``make views`` built with the new writer in each run's clone, with 0.6 ps as the largest optimism in
+both (the setup of ``link_busy[0]`` at ss, falling pin, in r7). ``make views`` took 1 min 45 s and ``make
+views-check`` 31 s on r7. The partition views inside the rebuilt top views are those of the same run, written by the
+old writer, and none of the checked ports reaches a partition. The typical corner's views were written but not checked. The partition's own
 abstracts, which the top's flow and sign-off read, are still written by the old writer and so carry no derate. Their
 clock tree lies about 6% below flat timing at ss (the top's clock schedule scales them for that), and the flat timing
 of the own checks, which reads the partition's netlist, is what covers the paths across its edge.
@@ -415,18 +422,15 @@ of the own checks, which reads the partition's netlist, is what covers the paths
 Limits of the sign-off
 ----------------------
 
-Both levels are signed off. Sign-off of run r4 ended SIGNOFF PASS for ``ctp_partition`` (28 checks) and for
-``bedale_ctp`` (30 checks, DRC, LVS, equivalence, antenna, electrical and slack among them). Two targets of the
-specification that sign-off does not measure are still missed, and they are kept with their figures in
-``signoff/pending``.
-
-=================================  ========================================================================
-item                               run r4
-=================================  ========================================================================
-``clk_core`` insertion             3.569 ns at the latest sink at ss (a flop of ``g_partition[2]``),
-                                   against 3.5 ns
-skew outside the groups            0.638 ns at ss (2.931 to 3.569 ns), against 0.6 ns
-=================================  ========================================================================
+Both levels are signed off. Sign-off of run r7 ended SIGNOFF PASS for ``ctp_partition`` (28 checks) and for
+``bedale_ctp`` (30 checks, DRC, LVS, equivalence, antenna, electrical and slack among them), every own check passed,
+and ``signoff/pending`` holds no open item. Sign-off does not judge the flat clock insertion at every sink, the skew
+outside the groups, the offset schedule, the SRAM read-data hold, the hold-buffer share or the scan shift; the own checks do, and their
+figures are in these notes. The top's sign-off times the partitions through their own timing views, whose setup and
+hold values carry no internal derate; the own flat timing reads the partition's netlist and parasitics, and gives on
+the paths across the partitions' edge a setup slack of +4.393 ns at ss and a hold slack of +1.236 ns at ff in the ``func`` mode and
++0.158 ns in the ``shift`` mode (run r7). Sign-off's DRC treats the SRAMs and the partition as black boxes inside the top (the
+partition passed its own DRC), and it does not check density.
 
 The SRAMs have only a typical Liberty view, which the constraints derate by 10% at every corner. Every figure that rests
 on the SRAMs is therefore an estimate: the setup and hold of the paths into and out of the macros, the read-data hold

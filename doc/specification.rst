@@ -385,7 +385,7 @@ hold in the shift mode. The functional constraints declare the crossings asynchr
 not see them. Every core-clock register fed by the readout clock gets a delay cell at the tree step, and every
 readout-clock synchronizer input fed by core-clock registers gets one in the repair stage. The second rule came after
 run r6, in which the earlier core tree of the root tier left the write pointer's synchronizer 0.057 ns short of hold at
-ss.
+ss. With it, run r7 met the shift-mode hold with +0.291 ns at ss and +0.027 ns at ff.
 
 The flow replaces flops by scan flops and stitches the chains by location after global placement. Each partition has one
 chain of its own through all its flops (865 in run p1). The top has eight chains, from ``scan_in[c]`` to
@@ -469,8 +469,8 @@ Clock tree and scheduled skew
 Each level builds its own ``clk_core`` tree. The partition's tree is kept short, and the top delivers the partition's
 clock pin early by its insertion delay. The flat insertion delay must stay within 3.5 ns at every sink and the skew
 within 0.6 ns outside the scheduled groups. Run r4 (release 1.0) missed both at ss, with 3.569 ns at the latest sink
-and 0.638 ns of skew, and run r6, with the root tier and the repair stage's sink window described below, met both
-with 3.326 ns and 0.531 ns. Flat timing across both levels is measured by our own script from each level's final netlist and parasitics.
+and 0.638 ns of skew, and runs r6 and r7 (release 1.1), with the root tier and the repair stage's sink window described
+below, met both, r7 with 3.325 ns and 0.530 ns. Flat timing across both levels is measured by our own script from each level's final netlist and parasitics.
 
 The top's tree is a trunk with taps. The ``clk_core`` pin is in the middle of the north edge, and the test clock mux
 (``mux2_8``) stands next to it. Every ``clk_core`` sink hangs on a tap, and each tap has a ``clkbuf_16`` driver at the
@@ -527,14 +527,16 @@ root driver and trunk                    0.720          0.62        ``clkbuf_16`
 repeater, beyond 1.9 mm                  0.660          0.66        as r4
 leaf buffer at the partition pin         0.418          0.42        as r4
 partition pin to its mean flop           0.975          0.975       the partition's own tree, unchanged
-far partition's mean flop (flat mean)   3.431 (3.322)  3.18
+far partition's mean flop (flat mean)    3.431 (3.322)  3.18
 tap error after the repair stage         +0.146         +0.07       the window of the repair stage
 partition's latest flop above its mean   +0.101         +0.10       unchanged
 latest sink                              3.569 (r4)     3.35        limit 3.5 ns
 =======================================  =============  ==========  ===============================================
 
 The r4 column of the far partition's path is that of ``g_partition[4]`` in the late-tap trial on r2, whose database
-equals r4's up to the repair stage. The 0.25 ns of the first two rows come from the mux's lighter load (0.15 ns) and from
+equals r4's up to the repair stage, except the pin and mux, which is that of r4's latest sink (``g_partition[2]``);
+in the trial the pin and mux took 0.696 ns. Run r7 measured 0.536, 0.614, 0.658, 0.415 and 1.074 ns (to the latest
+flop) on this path, and 3.325 ns at the latest sink (*r7: release run of release 1.1*). The 0.25 ns of the first two rows come from the mux's lighter load (0.15 ns) and from
 the sharper edge into the drivers behind it (0.1 ns), and every tap that waits for nothing gains them, so the flat mean
 drops with them. The skew outside the groups is the window of the repair stage, 0.55 ns, or a partition's own spread
 (0.27 ns) plus one delay cell (about 0.31 ns on the extracted routes) where a partition cannot be placed inside it.

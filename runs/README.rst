@@ -262,3 +262,14 @@ each run is in the file named in the first column.
      - 0 (no slew pin, no antenna net)
      - 176,880 (top)
      - -
+   * - ``r7_release.rst`` (r7)
+     - both levels, 7 partitions
+     - 7547c69
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, 17 own checks pass; release 1.1
+     - 0 / 0
+     - +1.667 (top sign-off), +2.046 (partition)
+     - +0.027 (top, both modes), +0.175 (partition)
+     - 0
+     - 0 (no slew pin, no antenna net)
+     - 176,731 (top)
+     - -

@@ -10,80 +10,87 @@ The block runs at 80.16 MHz in sky130hd and is built from SystemVerilog to GDS w
 Tcl hooks, as two levels: the hardened partition `ctp_partition`, placed seven times, and the top `bedale_ctp` with
 eight SRAM macros.
 
-![Routed top level, cells and met1 to met4 (run r4)](runs/pictures/r4_top_routed.png)
+![Routed top level, cells and met1 to met4 (run r7)](runs/pictures/r7_top_routed.png)
 
-Both levels are signed off in release 1.0: `make signoff` from a clean checkout (run r4, commit 2422f12) ended in
-SIGNOFF PASS for `ctp_partition` and for `bedale_ctp`. Flat setup and hold are met in both modes at ss and ff, the
-offset schedule and the hold-buffer area meet their targets, and every scan flop shifts through its chain. Release 1.0
-missed two targets of the specification that sign-off does not measure, the flat `clk_core` insertion at ss (3.569 ns
-against 3.5 ns) and the skew outside the scheduled groups (0.638 ns against 0.6 ns). A fifth design of the tree, a
-root tier behind the test clock mux with a sink window in the repair stage, meets both in run r6 (commit 07850b2,
-3.326 ns and 0.531 ns), but r6's top sign-off failed on one shift-mode hold path that the earlier core tree created
-(-0.057 ns at ss), so no release 1.1 is declared yet. The fix of that path is committed, and on r6's database it
-gives +0.292 ns of flat shift-mode hold at ss and a passing slack check in sign-off, but it still waits for its clean
-run.
+Both levels are signed off in release 1.1: `make signoff` from a clean checkout (run r7, commit 7547c69) ended in
+SIGNOFF PASS for `ctp_partition` and for `bedale_ctp`, and every own check passed. Flat setup and hold are met in both
+modes at ss and ff, the flat `clk_core` insertion at ss is 3.325 ns against 3.5 ns and the skew outside the scheduled
+groups 0.530 ns against 0.6 ns, the offset schedule and the hold-buffer area meet their targets, and every scan flop
+shifts through its chain. Release 1.0 (run r4, commit 2422f12) had missed the two clock targets.
 The table gives each target against the figure of the run that measured it (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run, commit | state |
 |---|---|---|---|---|
-| clock period, setup at ss with OCV, partition | 12.475 ns, slack >= 0 | +2.046 ns, routed, extracted | r4, 2422f12 | met |
-| clock period, setup at ss with OCV, top | 12.475 ns, slack >= 0 | +1.431 ns flat with the partitions, sign-off +1.522 ns | r4, 2422f12 | met |
-| hold at ss and ff, partition | slack >= 0 | +0.175 ns at ff, routed | r4, 2422f12 | met |
-| hold at ss and ff, top | slack >= 0 | +0.269 ns at ss, +0.042 ns at ff, both modes, routed, flat | r4, 2422f12 | met |
-| trigger-to-link latency | at most 8 cycles | 6 cycles, checked on every accept by the bench | r4, 2422f12 | met |
-| decision interval | 2 cycles | 2 cycles (bench at 7 partitions) | r4, 2422f12 | met |
-| clk_core insertion, every sink, flat, ss | at most 3.5 ns | 3.569 ns at the latest sink in release 1.0; 3.326 ns, mean 3.083 ns, with the root tier | r4, 2422f12; r6, 07850b2 | missed in 1.0, met in r6 (not signed off) |
-| skew outside scheduled groups | at most 0.6 ns | top flat at ss 0.638 ns in release 1.0; 0.531 ns with the root tier (0.176 ns at ff); partition 0.272 ns | r4, 2422f12; r6, 07850b2 | missed in 1.0, met in r6 (not signed off) |
-| scheduled offsets, ss and ff | within 0.25 ns of target | bg_sram -1.021 to -0.951 / -0.376 to -0.347 ns, log_sram -0.452 to -0.230 / -0.176 to -0.064 ns at ss / ff (targets -1.00 / -0.40, -0.30 / -0.12) | r4, 2422f12 | met |
-| hold buffers | under 8% of cell area | partition 0.07%, top's own cells 1.08%, flat 0.38% | r4, 2422f12 | met |
-| outline | rectangle, top 1.5:1, 45% at start | top 3095.80 x 2064.48 um, 1.4996, 44.98%; partition 334.11 um square, 45.40% | t3, 7738982 | met |
-| routing layers | signals met1 to met4, met5 power | both levels routed on met1 to met4, no routing violation | r4, 2422f12 | met |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.009%, top 0.26% (4.75 mV) | r4, 2422f12 | met |
-| power | estimate | 97.68 mW at tt (SRAM power estimated) | r4, 2422f12 | estimate |
-| size | about 37,000 cells | 5,527 top cells in sign-off's count, 38,872 standard cells flat with 7 partitions | r4, 2422f12 | estimate |
-| coverage | 90% lines and branches | top 99.42% / 99.35%, partition 98.50% / 98.59% | r4, 2422f12 | met |
-| mutants | bars of sign-off | caught: top 96.7% of all and 95.0% of control mutants, partition 96.7% and 90.0% | r4, 2422f12 | met |
-| sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; top PASS, 30 checks (r4). r6: partition PASS; top FAIL on slack, one shift-mode hold path at -0.057 ns | r4, 2422f12; r6, 07850b2 | met in 1.0 |
-| hand-off views against flat timing | no arc optimistic | 48 rows (one port of each of six interfaces, setup and hold or late and early, both edges, ss and ff) within 1 ps on views rebuilt from r4's databases and on r6's views; r4's own views were up to 0.276 ns optimistic | r4 databases, 8c19a22; r6, 07850b2 | met with the new writer |
+| clock period, setup at ss with OCV, partition | 12.475 ns, slack >= 0 | +2.046 ns, routed, extracted | r7, 7547c69 | met |
+| clock period, setup at ss with OCV, top | 12.475 ns, slack >= 0 | +1.615 ns flat with the partitions, sign-off +1.667 ns | r7, 7547c69 | met |
+| hold at ss and ff, partition | slack >= 0 | +0.175 ns at ff, routed | r7, 7547c69 | met |
+| hold at ss and ff, top | slack >= 0 | +0.291 ns at ss, +0.027 ns at ff, both modes, routed, flat | r7, 7547c69 | met |
+| trigger-to-link latency | at most 8 cycles | 6 cycles, checked on every accept by the bench | r7, 7547c69 | met |
+| decision interval | 2 cycles | 2 cycles (bench at 7 partitions) | r7, 7547c69 | met |
+| clk_core insertion, every sink, flat, ss | at most 3.5 ns | 3.325 ns at the latest sink, mean 3.085 ns (3.569 ns in release 1.0) | r7, 7547c69 | met |
+| skew outside scheduled groups | at most 0.6 ns | top flat 0.530 ns at ss, 0.175 ns at ff (0.638 ns at ss in release 1.0); partition 0.272 ns | r7, 7547c69 | met |
+| scheduled offsets, ss and ff | within 0.25 ns of target | bg_sram -1.151 to -0.958 / -0.434 to -0.366 ns, log_sram -0.365 to -0.077 / -0.163 to -0.051 ns at ss / ff (targets -1.00 / -0.40, -0.30 / -0.12) | r7, 7547c69 | met |
+| hold buffers | under 8% of cell area | partition 0.07%, top's own cells 0.95%, flat 0.34% | r7, 7547c69 | met |
+| outline | rectangle, top 1.5:1, 45% at start | top 3095.80 x 2064.48 um, 1.4996, 44.98%; partition 334.11 um square, 45.40% | r7, 7547c69 | met |
+| routing layers | signals met1 to met4, met5 power | both levels routed on met1 to met4, no routing violation | r7, 7547c69 | met |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.009%, top 0.26% (4.73 mV) | r7, 7547c69 | met |
+| power | estimate | 97.42 mW at tt (SRAM power estimated) | r7, 7547c69 | estimate |
+| size | about 37,000 cells | 5,527 top cells in sign-off's count, 38,769 standard cells flat with 7 partitions | r7, 7547c69 | estimate |
+| coverage | 90% lines and branches | top 99.42% / 99.35%, partition 98.50% / 98.59% | r7, 7547c69 | met |
+| mutants | bars of sign-off | caught: top 96.7% of all and 95.0% of control mutants, partition 96.7% and 90.0% | r7, 7547c69 | met |
+| sign-off | SIGNOFF PASS at every level | partition PASS, 28 checks; top PASS, 30 checks | r7, 7547c69 | met |
+| hand-off views against flat timing | no arc optimistic | 48 rows (one port of each of six interfaces, setup and hold or late and early, both edges, ss and ff) within 1 ps on r7's views, largest +0.6 ps; release 1.0's views were up to 0.276 ns optimistic | r7, 7547c69 | met |
 
 The SRAMs have only typical-corner views, so every figure that rests on them (their timing at ss and ff, power, IR
 drop) is an estimate.
 
 ## Release
 
-Release 1.0 is commit 2422f12, signed off at both levels by run r4 (*r4: release run*), a `make signoff` from a clean
-checkout of that commit, and it stays buildable from that commit. The hand-over holds the routed databases and GDS of
-both levels, the constraints, and the views that `make views` builds from them (never committed). `doc/integration.rst`
-gives what chip integration needs, with the offset schedule and hold-buffer tables of r4.
+Release 1.1 is commit 7547c69, signed off at both levels by run r7 (*r7: release run of release 1.1*), a `make signoff`
+from a clean checkout of that commit, with every own check passing. `signoff/pending` has no row since the commit
+after it, which took out the row of r6's shift-mode hold and changes no input of the build. Release 1.0 is commit
+2422f12, signed off by run r4 (*r4: release run*), and both stay buildable from their commits. The hand-over holds the
+routed databases and GDS of both levels, the constraints, and the views that `make views` builds from them (never
+committed). `doc/integration.rst` gives what chip integration needs, with the offset schedule, hold-buffer and clock
+arrival tables of r7.
 
-Since 1.0 the top's clock tree and its repair stage changed, and the hand-off views got a new writer:
+From 1.0 to 1.1 the top's clock tree and its repair stage changed, and the hand-off views got a new writer. The RTL,
+the constraints, the partition and the floorplan did not change.
 
 - A root tier (one `clkbuf_16` next to the test clock mux) takes the first delay cells of the taps that wait three
   cells or more, so that the mux drives only the taps near the flat mean. The mux and the driver behind it gained
-  0.27 ns at the far partition `g_partition[4]`, and the flat mean at ss dropped from 3.322 to 3.083 ns (r6).
+  0.27 ns at the far partition `g_partition[4]`, and the flat mean at ss dropped from 3.322 to 3.085 ns (r7).
 - The schedule takes the partition's tree from its timing view scaled to flat timing (both ends 6% later, the mean at
   0.63 of the range), which had placed the partitions 0.09 ns early.
 - The repair stage keeps every sink outside the groups from 0.3 ns ahead of the flat mean to 0.25 ns behind it, where a
   delay cell, or a move off the tier, can do so, and runs a third pass that changes no clock tap.
 - The repair stage puts a delay cell in front of each readout-clock synchronizer fed by core-clock registers, for the
-  shift mode, where both trees run on `scan_clk` (not yet in a clean run).
+  shift mode, where both trees run on `scan_clk`. Without it the earlier core tree left one shift-mode hold path at
+  -0.057 ns at ss (run r6, *r5 and r6: clean runs of the new clock tree*).
 - The hand-off views are written with the constraints' derates and the inputs' driver delay carried into the arcs, as a
   late and an early Liberty view for each corner, and `make views-check` compares six ports at ss and ff against flat
   timing.
 
-Release 1.1 is not declared. Run r6 (*r5 and r6: clean runs of the new clock tree*) of commit 07850b2 meets both clock
-targets, and every other own check passes but the flat shift-mode hold, which fails on the same path as sign-off.
+Against release 1.0 (r4), release 1.1 (r7) moves the latest `clk_core` sink at ss from 3.569 to 3.325 ns and the
+skew from 0.638 to 0.530 ns, the flat setup at ss from +1.431 to +1.615 ns, the worst flat hold at ff from +0.042 to
++0.027 ns, and the top's cell area in sign-off from 178,631 to 176,731 um2.
 
 ## Open work
 
-- A clean `make signoff` of the commit with the shift-mode crossing fix, and then release 1.1 with the record of
-  sign-off's figures, the views and the integration notes of that run.
-- The partition's own timing views, which the top's flow and sign-off read, carry no derate (the writer that the top's
-  hand-off views now use is not applied to them). The top's schedule scales them to flat timing, and the own flat
-  timing, which reads the partition's netlist, covers the paths across its edge.
+- The partition's own timing views, which the top's flow and the top's sign-off read, carry no internal derate in their
+  setup and hold values (the writer that the top's hand-off views now use is not applied to them, and both read one
+  Liberty file a corner, not a late and an early one). The top's schedule scales them to flat timing, and the own flat
+  timing, which reads the partition's netlist and parasitics, covers the paths across its edge (r7: setup +4.393 ns at
+  ss, hold +1.236 ns at ff in the func mode and +0.158 ns in the shift mode, on the paths across it).
 - The global route's antenna repair puts diodes on clock trunk nets, and the repair stage then needs trunk repeaters
-  and moves those diodes behind them. Keeping the trunk nets on met3 and met4 would avoid both.
-- The repair stage takes about 40 minutes in three passes, most of it in detailed routing after each antenna round.
+  (five in r7's first pass) and moves those diodes behind them. Keeping the trunk nets on met3 and met4 would avoid
+  both.
+- The repair stage takes about 30 minutes in three passes, most of it in detailed routing after each antenna round.
+- The pin and test mux segment of the clock path is 0.536 ns at ss against its budget of 0.50 ns (r7); the insertion
+  limit holds with 0.175 ns of margin.
+- The own clock report's segment lines of the SRAM groups follow the path that the macro launches, which starts at
+  the falling edge, so their segments are those of the falling edge through the tree. The lines now say so (after
+  r7); the offset schedule, which the groups' pass and fail rest on, reads the rising arrival.
 
 ## RTL freeze
 
