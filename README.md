@@ -48,7 +48,7 @@ drop) is an estimate.
 
 Release 1.1 is commit 7547c69, signed off at both levels by run r7 (*r7: release run of release 1.1*), a `make signoff`
 from a clean checkout of that commit, with every own check passing. `signoff/pending` has no row since the commit
-after it, which took out the row of r6's shift-mode hold and changes no input of the build. Release 1.0 is commit
+of r7's records, which took out the row of r6's shift-mode hold and changes only documents, records and that list. Release 1.0 is commit
 2422f12, signed off by run r4 (*r4: release run*), and both stay buildable from their commits. The hand-over holds the
 routed databases and GDS of both levels, the constraints, and the views that `make views` builds from them (never
 committed). `doc/integration.rst` gives what chip integration needs, with the offset schedule, hold-buffer and clock
