@@ -164,6 +164,19 @@ The partition's figures are the same as r4's. The top's changed in cell area (17
 (+0.042 to +0.027 ns), setup slack (+1.522 to +1.667 ns), power (97.68 to 97.42 mW) and wire length (1,773,860 to
 1,770,890 um).
 
+Release bars
+------------
+
+Once the row was taken out of ``signoff/pending`` (commit 42c0fdb, pulled into r7's clone, whose build folder was
+left as it was), ``signoff run --release`` ran on both levels' databases of r7, side by side with their own
+``--out`` folders, 00:08 to 00:23 (partition, four threads) and 00:08 to 00:33 (top, eight threads)::
+
+    SIGNOFF PASS ctp_partition: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS bedale_ctp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check had nothing to compare in that clone, which lies outside the project's own folder; ``signoff lock``
+in the project's folder passed (LOCK PASS).
+
 Release
 -------
 

@@ -47,12 +47,12 @@ drop) is an estimate.
 ## Release
 
 Release 1.1 is commit 7547c69, signed off at both levels by run r7 (*r7: release run of release 1.1*), a `make signoff`
-from a clean checkout of that commit, with every own check passing. `signoff/pending` has no row since the commit
-of r7's records, which took out the row of r6's shift-mode hold and changes only documents, records and that list. Release 1.0 is commit
-2422f12, signed off by run r4 (*r4: release run*), and both stay buildable from their commits. The hand-over holds the
-routed databases and GDS of both levels, the constraints, and the views that `make views` builds from them (never
-committed). `doc/integration.rst` gives what chip integration needs, with the offset schedule, hold-buffer and clock
-arrival tables of r7.
+from a clean checkout of that commit, with every own check passing, and `signoff run --release` on r7's databases passed
+at both levels. `signoff/pending` has no row since the commit of r7's records, which took out the row of r6's shift-mode
+hold and changes only documents, records and that list. Release 1.0 is commit 2422f12, signed off by run r4 (*r4:
+release run*), and both stay buildable from their commits. The hand-over holds the routed databases and GDS of both
+levels, the constraints, and the views that `make views` builds from them (never committed). `doc/integration.rst` gives
+what chip integration needs, with the offset schedule, hold-buffer and clock arrival tables of r7.
 
 From 1.0 to 1.1 the top's clock tree and its repair stage changed, and the hand-off views got a new writer. The RTL,
 the constraints, the partition and the floorplan did not change.
