@@ -122,7 +122,8 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 
 `PARTITIONS` (6 to 10, default 7) sets the number of partitions. `PARTITION_WORK` moves the partition's build folder
 (default `build/flow/ctp_partition`), and the top then reads the partition from there. Only `SIGNOFF PASS` from
-`signoff run` counts as signed off. The items that are not met are listed in `signoff/pending` with their figures.
+`signoff run` counts as signed off. The items that are not met are listed in `signoff/pending` with their figures (none
+in release 1.1).
 
 ## Layout of the repository
 
