@@ -5,7 +5,8 @@ The plan was checked against the requirements before design work. Each finding b
 and the plan was fixed before the specification was written. A second reading of the plan and the requirements added
 five more cases (R9 to R13), a check of the top's clock trunk and its budget seven more (R14 to R20), and a reading
 of the root tier, the new clock budget and the repair stage's sink window against the requirements nine more (R21 to
-R29), before run r5 was built. Run r6 added one more (R30). The bench
+R29), before run r5 was built. Run r6 added one more (R30). ECO 1 (the BCID offset) and its plan were read against
+the requirements before the ECO was built, which added nine more (R31 to R39). The bench
 runs named below are tests of the top-level testbench (``+test=NAME``), and the whole bench passed in the top's
 sign-off of runs r4 and r7.
 
@@ -240,6 +241,74 @@ sign-off of runs r4 and r7.
        slack check alone (hold +0.027 ns) on r6's database with the fix (*r5 and r6: clean runs of the new clock
        tree*), and the clean run r7 (*r7: release run of release 1.1*): FLW-0959 in the first pass for 4 inputs,
        flat shift-mode hold +0.291 / +0.027 ns at ss / ff, sign-off's slack check passed (hold +0.027 ns).
+   * - R31
+     - The frozen testbench's timed pushes (``push_command``) send three words from 0x0007, so the payload word lands
+       at 0x0009, which release 1.1 ignores (every push queued payload 0). On the ECO's RTL that word writes
+       ``BCID_OFFSET`` (2561 and up), each write unlocks the BCID, and the commands run loses its accepts. The config,
+       core_reset and ro_reset runs also fail on the new ``INFO`` version.
+     - high
+     - The ECO's testbench patch sends the push as two words and expects version 2, and the specification says that
+       a packet across 0x0009 now writes ``BCID_OFFSET``. The frozen testbench stays as it is.
+     - the ECO's bench runs on the patched RTL (``+test=commands``, ``config``, ``core_reset``, ``ro_reset``)
+   * - R32
+     - The configuration register nearest to a new register can sit on a gated leaf (the ``CMD_TIME`` flops,
+       17.7 um from where ``bcid_offset`` lands). On that leaf two offset bits would load only on ``CMD_TIME`` writes.
+     - medium
+     - A new register takes its clock only from a register whose clock and reset pins have exactly its functions,
+       which no gated leaf has, and the ECO stops when none is left.
+     - the ECO script's FLW-0950 lines, sign-off's equiv on the ECO's database
+   * - R33
+     - The worst hold of release 1.1 at ff (+0.027 ns) is a bare scan link between two leaves. The ECO adds 14 scan
+       links over several leaves, and the plan named only the staging data paths and put the BCID registers 1.5 mm
+       from the configuration unit, where they are 60 to 300 um away.
+     - medium
+     - The hold repair covers the new scan links (the flow's constraints leave ``scan_en`` free), the plan gives the
+       real distances, and the ECO's hold is judged in both modes at ff.
+     - sign-off's slack check and the own flat hold in both modes at ss and ff on the ECO's database
+   * - R34
+     - The flow variant ``eco1`` collides with the repair stage's first pass, which release 1.1's make named
+       ``eco1``.
+     - medium
+     - The repair stage's two intermediate passes are named ``eco_pass1`` and ``eco_pass2`` in the Makefile. No
+       script or database changes, and the repair stage's result keeps the variant ``eco``. The top's sign-off
+       configuration moves its modes, macros, crossings, ports and supply points into an include that the ECO's
+       level shares, with the same content.
+     - sign-off of ``bedale_ctp`` in the release run of release 1.2
+   * - R35
+     - The ECO's sign-off configuration had no ``[frozen]`` table and no own targets.
+     - medium
+     - ``signoff/bedale_ctp_eco1.toml`` compares the result with release 1.1's final top (ports, pins, pin order,
+       outline, placement, clock tree) and bounds the cells added, removed, resized and moved and the nets rerouted.
+     - sign-off's frozen and goals checks on the ECO's database
+   * - R36
+     - The own checks ran only on release 1.1's database, so the longer scan chain, the touched clock leaves and
+       the flat timing of the ECO were never checked.
+     - medium
+     - ``scripts/own_checks.sh`` takes the database, its sign-off run and its output folder, and ``make own-checks``
+       runs it on both tops.
+     - the own checks on the ECO's database
+   * - R37
+     - Nothing proves that the ECO's RTL with an offset of 0 and no write behaves as release 1.1. The new error rule
+       compares ``count_next`` with the offset, where release 1.1 used ``!s0_last``, and the two differ at
+       ``s0_bcid`` = 4095.
+     - low
+     - ``s0_bcid`` starts at 0 and only ever loads the offset (at most 3563) or ``count_next``, which is 0 after 3563
+       and ``s0_bcid + 1`` below it, so it never exceeds 3563 and the two rules agree on every reachable state.
+     - the twelve frozen runs of the ECO's bench, which keep the offset at 0 until the ``orbit`` run's new part
+   * - R38
+     - The zero rule of *BCID and orbit* left out the write. With the write applied at T(2000) and a strobe at
+       crossing 2001, crossings 2000 and 2001 met the written rule but get zero, and data start at 2003.
+     - low
+     - The rule now counts a write of ``BCID_OFFSET`` as unlocking the BCID for every crossing with T(n) at or after
+       its edge.
+     - the ECO's bench, strobes at the write's edge and in the next crossing
+   * - R39
+     - Wording: the read ahead after a strobe was given from ``BCID_OFFSET + 1``, where the first read is for
+       crossing s + 2 at ``BCID_OFFSET + 2``. ``trig_orbit`` was still described as the crossing with BCID 0, and
+       a refused offset as a refused command word.
+     - low
+     - The specification and the interface say so.
+     - reading of the changed sections
 
 Verification notes
 ------------------

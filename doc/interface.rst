@@ -23,7 +23,7 @@ scan_en           in    1      scan_clk   scan shift enable
 scan_in           in    8      scan_clk   scan chain inputs
 scan_out          out   8      scan_clk   scan chain outputs
 trig_in           in    64     clk_core   trigger inputs, held for the crossing
-trig_orbit        in    1      clk_core   orbit strobe, high in the crossing with BCID 0
+trig_orbit        in    1      clk_core   orbit strobe, high in the crossing that gets BCID_OFFSET
 trig_bc           in    1      clk_core   high in the first core cycle of each crossing
 link_data         out   64     clk_core   four link words, link k on bits 16k+15:16k
 link_busy         in    32     clk_core   busy inputs, sampled every cycle
@@ -61,7 +61,7 @@ Addresses 0x0000 to 0x00FF. Unlisted addresses and unlisted bits read 0 and igno
 =======  ===========  ======  ==================================================================================
 address  name         access  fields
 =======  ===========  ======  ==================================================================================
-0x0000   INFO         R       [15:8] version (1), [3:0] PARTITIONS
+0x0000   INFO         R       [15:8] version (2; 1 in releases 1.0 and 1.1), [3:0] PARTITIONS
 0x0001   STATUS       R/W1C   [0] BCID locked, [1] BCID error (sticky), [2] command late (sticky), [3] log busy.
                               Writing 1 to bit 1 or 2 clears it.
 0x0002   BCID         R       [11:0] BCID of the crossing in S0
@@ -73,6 +73,9 @@ address  name         access  fields
                               (bad value) and the register keeps its value.
 0x0008   CMD_PUSH     W       [13:0] payload. Queues the payload with the current CMD_TIME (queue full when 16
                               are queued). Reads 0.
+0x0009   BCID_OFFSET  R/W     [11:0] BCID of the crossing with the orbit strobe, reset 0. A value above 3563 is
+                              refused (bad value) and the register keeps its value. A write that is not refused
+                              unlocks the BCID. Added by ECO 1 (release 1.2); in release 1.1 it reads 0.
 =======  ===========  ======  ==================================================================================
 
 Bunch-group table
@@ -125,6 +128,9 @@ two commands due in one crossing, accept in slot 0     the first in slot 1, the 
 accept and command in slot 0                           the accept, and the command moves to slot 1
 command written a few crossings before its BCID        this crossing or one orbit later (not specified)
 push to a full queue                                   refused, status queue full, the queue is unchanged
+BCID_OFFSET write and an orbit strobe                  a strobe sampled at the write's edge W or later locks at
+                                                       the new offset without error; one sampled at W - 1 is
+                                                       checked against the old offset
 log fill at threshold and an accept in flight          the accept is logged, and the log never exceeds 511
 rst_core_n in mid-packet                               the packet is lost without an answer, and a waiting
                                                        answer is dropped

@@ -58,21 +58,55 @@ BCID and orbit
 
 The input stage counts crossings. For each crossing in S0 it holds a BCID (0 to 3563) and a 32-bit orbit count.
 
-* A crossing with ``trig_orbit`` high gets BCID 0, and the orbit count is incremented for it.
+* A crossing with ``trig_orbit`` high gets the BCID in ``BCID_OFFSET``, and the orbit count is incremented for it.
 * Any other crossing gets the previous BCID plus one, wrapping from 3563 to 0, and the previous orbit count.
-* After ``rst_core_n`` the BCID and orbit count are 0 and the BCID is unlocked. The first strobe locks it.
-* A strobe while the BCID is locked and the previous crossing's BCID is not 3563 sets the sticky BCID error flag.
+* After ``rst_core_n`` the BCID and orbit count are 0, ``BCID_OFFSET`` is 0 and the BCID is unlocked. The first
+  strobe locks it.
+* A strobe while the BCID is locked sets the sticky BCID error flag when the previous crossing's BCID is not
+  ``BCID_OFFSET - 1`` (3563 for an offset of 0).
+
+The orbit strobe marks the crossing that the accelerator numbers 0, but it reaches the block after cable and
+serializer delays that differ from one installation to the next. The host therefore sets ``BCID_OFFSET`` to the BCID
+that the strobe's crossing really has. For example, with an offset of 1781 the strobe's crossing gets BCID 1781, the
+next one 1782, crossing 3563 is followed by 0, and the next strobe is expected after the crossing with BCID 1780.
+With an offset of 3563 the strobe's crossing gets 3563 and the next one 0.
+
+``BCID_OFFSET`` came with ECO 1 (release 1.2). Release 1.1 gives the strobe's crossing BCID 0, expects the next
+strobe after BCID 3563, and has no register at 0x0009 (it reads 0 and ignores writes). With ``BCID_OFFSET`` at 0 and
+never written, release 1.2 behaves exactly as release 1.1, apart from the version in ``INFO``. Note that a write
+packet that runs across 0x0009 now writes ``BCID_OFFSET``, where release 1.1 ignored that word.
+
+A write of ``BCID_OFFSET`` that is not refused unlocks the BCID, so that the next strobe locks it at the new value
+without an error. The write is applied at a ``clk_core`` edge W. For a packet whose CRC word moves at edge E, word
+``k`` of the packet is applied at E + 2 + ``k`` when the words before it are registers (one cycle each). From W on,
+the register reads the new value, and
+
+* a crossing with T(n) at or after W gets the new offset and sees the BCID unlocked, so a strobe sampled at W or
+  later locks the BCID at the new value and sets no error,
+* a crossing with T(n) before W still gets the old offset and the old lock, so a strobe sampled at W - 1 is
+  checked against the old offset and can set the error flag.
+
+The first crossing with T(n) at or after W, and every crossing after it up to one after the next strobe, gets a zero
+bunch-group byte. The rule after a first strobe then applies: with the next strobe at crossing ``s``, ``s + 2`` is the
+first crossing with table data. STATUS bit 0 reads 0 from W + 1 until the strobe's crossing has entered S0. A write
+of an unchanged value also unlocks. A refused write (a value above 3563, status *bad value*) leaves the register and
+the lock as they were.
 
 The bunch-group table is read ahead of the crossing, so the byte of crossing ``n`` is read before its strobe is seen.
 A crossing therefore gets its table entry only when the prediction is known to be right. Crossing ``n`` uses the
 table entry at its BCID when
 
-* the BCID was locked after crossing ``n - 2``, and
+* the BCID was locked after crossing ``n - 2``, and no write of ``BCID_OFFSET`` has unlocked it since (a write
+  applied at edge W counts for every crossing with T(n) at or after W), and
 * neither crossing ``n`` nor crossing ``n - 1`` had a strobe that set the error flag.
 
 Otherwise its bunch-group byte is zero. A type needs a bunch-group bit to fire, so such crossings are never accepted.
 For example, after the first strobe at crossing ``s``, crossings ``s`` and ``s + 1`` get zero and ``s + 2`` is the
 first with table data. A strobe that comes at the right count changes nothing.
+
+The read ahead predicts the BCID two crossings on from the count. After a strobe at crossing ``s`` the read for
+crossing ``s + 2`` is at ``BCID_OFFSET + 2``, and the reads wrap from 3563 to 0 like the count. For example, an offset
+of 3563 puts the read for ``s + 2`` at 1.
 
 Bunch-group table
 -----------------
@@ -278,13 +312,13 @@ code    status       cause
 4       cut short    ``cfg_in_valid`` stayed low for 64 cycles inside a packet
 5       queue full   a command push found the queue full
 6       bad header   an opcode other than 1 or 2, or a reserved header bit set
-7       bad value    a CMD_TIME BCID above 3563 without the next-free-slot flag
+7       bad value    a CMD_TIME BCID above 3563 without the next-free-slot flag, or a BCID_OFFSET above 3563
 ======  ===========  ===============================================================================
 
 Normal operation
   After reset the receiver expects a header. A write is held in a 16-word staging buffer and applied only after its
   CRC matches and all its addresses are valid. The words are applied in address order, registers at one per cycle and
-  table entries at one per crossing. A refused command word (queue full, bad value) is dropped and the others are
+  table entries at one per crossing. A refused word (queue full, or a bad value of CMD_TIME or BCID_OFFSET) is dropped and the others are
   still applied, and the response carries the status of the first refused word. A read is answered with the current
   values. The response is sent once the write is applied or the read data are collected.
 
@@ -334,7 +368,8 @@ against a decision is not specified. Counters and status read while triggers run
 Configuration registers are clocked through ``ctp_clock_gate`` cells enabled by their write strobes, one gate per
 16-bit register. Each gate is also held open while ``rst_core_n`` is asserted, so that its register clears at a clock
 edge as well as by its asynchronous reset, which matters to a simulation that starts with the reset already low.
-Pipeline registers, counters and loop state are not gated.
+Pipeline registers, counters and loop state are not gated. ``BCID_OFFSET`` has no gate either. It came with ECO 1,
+which adds no cell to the clock tree, so it holds its value through an enable.
 
 Resets
 ------
@@ -640,3 +675,87 @@ Size
 The partition block is estimated at 3,500 cells and the top's own logic at 6,000, about 34,000 cells at eight
 partitions. ``PARTITIONS`` is set after the first synthesis to come nearest 37,000 placed cells. Run t1 placed 9,216
 cells of the top's own and 3,848 in each partition, so seven partitions (about 36,200 cells) were chosen.
+
+ECO 1 on the routed top
+-----------------------
+
+ECO 1 brings the BCID offset (see *BCID and orbit*) into release 1.1's final routed top without a new run of the
+flow. The frozen RTL, testbench and scripts stay as they are, and the changes to the RTL and the testbench are patches
+that the build applies to a copy. Only the top changes. The partition is the same block as in release 1.1.
+
+No tool computes the functional patch, so the ECO is built in four steps.
+
+1. The patched RTL is synthesized by the frozen flow's synthesis, as the flow variant ``eco1``.
+2. ``eco/eco1/cones.py`` compares the two netlists register by register. Both are cut at their registers, ports and
+   macro pins, with ``scan_en`` and ``scan_mode`` held at 0, and yosys proves the next state of every register, every
+   macro input and every output port (the scan outputs aside) equal or not. Registers match by name.
+3. For each register whose next state changed, and for each new register, the script takes the fan-in cone of its
+   data and enable pins from the synthesized netlist. The cone stops at registers, ports and macros, and also at any
+   net that some net of the routed top is proved to equal. Such a cut point joins the routed top's net, so the ECO
+   copies only logic that is really new.
+4. ``eco/eco1/eco.tcl`` puts the cones into the routed database under new cell names, moves the changed registers'
+   data and enable pins onto them, and sweeps the gates of the old cones that then drive nothing.
+
+The synthesized netlist has 2,397 registers, 13 more than the routed top.
+
+==============================================  =========  ===============================================
+registers                                       count      why they change
+==============================================  =========  ===============================================
+``u_config.staging[0..15][11:0]``               192        a read of 0x0009 returns BCID_OFFSET, and INFO
+                                                           reads version 2
+``u_config.response_header``, ``refused``,      6          status 7 for a refused BCID_OFFSET
+``refused_status``
+``u_input_stage.s0_bcid``, ``read_bcid``        23         the strobe's crossing gets the offset (synthesis
+                                                           merges ``s0_bcid[0]`` with ``read_bcid[0]``)
+``u_input_stage.bcid_locked``,                  4          the unlock, and the error rule against the
+``locked_before``, ``bad_strobe_s0``,                      offset
+``bcid_error``
+``u_bunch_group.bg_bits``                       8          the zero byte in the crossing of the unlock
+new: ``u_config.bcid_offset[11:0]``,            13         the register and its unlock pulse
+``u_config.bcid_unlock``
+==============================================  =========  ===============================================
+
+Up to registers and ports the cones hold 661 cells. Two kinds of proof then shrink them. The 192 enable pins of the
+staging registers already have their new function, so they keep their nets and only the data pins move. And of 347
+nets in the cones that random vectors matched to a net of the routed top, or to its inverse, yosys proved 319 equal.
+With those as cut points, 298 cells are copied, and 31 of the cut points join the routed top's net through an
+inverter.
+
+Placement
+  Each new cell starts at the mean of its drivers' pins (for its inputs) and its loads' pins (for its output), and
+  averaging over the new cells settles those that meet only each other. Detailed placement then legalizes the new
+  cells with every cell of the routed top locked. The cells of the staging and response cones land in the
+  configuration unit above the first partition, those of the BCID count in the channel between the bunch-group
+  block and the first partition, where the input stage's BCID registers sit, and those of the bunch-group byte
+  next to ``bg_bits`` between the two rows of table macros.
+
+Clock and scan
+  Each new register takes its clock, reset and scan enable from a register of the configuration unit whose clock and
+  reset pins have exactly the new register's functions. A register on a gated leaf (``CMD_TIME``) therefore never
+  qualifies. Of those leaves, the one whose buffer lies nearest to where the new register's logic puts it is chosen,
+  a leaf takes at most three new sinks, and the register is then pulled towards that buffer. The new sinks arrive
+  with their neighbours, inside the repair stage's sink window and outside both scheduled groups. The new registers
+  are scan flops of their own size and join the chain behind the nearest such register, in the order of a walk
+  from it, which makes that chain 13 flops longer.
+
+Repairs
+  Every net whose pins did not change is left alone, and every cell of the routed top keeps its place. A cell of the
+  routed top on a touched net may take a larger size where it fits in place, and otherwise keeps its old one. The
+  new and rewired nets are repaired for slew, capacitance and setup by buffers and by sizing the new cells, and hold
+  is repaired with the flow's 0.08 ns margin at ff, in both modes, because the flow's constraints leave
+  ``scan_en`` free. The hold paths to watch are the new scan links between the 13 registers and the short staging
+  data paths. The BCID registers lie 60 to 300 um from the configuration unit, so the paths out of
+  ``bcid_offset`` are short too, and their hold is repaired like the rest.
+
+Routing
+  The wires of every new or rewired net are removed, and global routing routes them around the untouched wires.
+  Where that overflows, which happens in the channel of the BCID registers, every net with pins across an
+  overflowing 50 um square gives up its wires too and is planned again with the rest. Detailed routing, the antenna
+  rounds and the fill follow, as in the repair stage.
+
+Sign-off
+  ``bedale_ctp_eco1`` has the top's limits. Its ``[frozen]`` table compares the result with release 1.1's final
+  routed top. The ports, pins, pin order, outline, placement and clock tree are kept, except the removed cells and
+  the new clock sinks, which are listed with their reasons. ``equiv`` compares the final netlist with the patched
+  RTL's synthesis and ``rtl`` with the patched RTL. The ECO's own goals bound the cells added, removed, resized and
+  moved and the nets rerouted. The project's own checks run on the ECO's database as well as on release 1.1's.
