@@ -16,8 +16,8 @@ TOP_RESULTS := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/base
 # The repair stage on the routed top writes the final database as a flow
 # variant of its own
 TOP_FINAL := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco
-TOP_ECO1 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1
-TOP_ECO2 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco2
+TOP_PASS1 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco_pass1
+TOP_PASS2 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco_pass2
 
 # The top reads the partition's views from its placement (CI) or its final database (sign-off)
 PARTITION_VIEWS ?= 6_final
@@ -25,7 +25,8 @@ PARTITION_VIEWS ?= 6_final
 .PHONY: ci function bench mutants coverage xcheck own-checks \
   sram-views partition-check partition-place partition-finish partition-abstract partition-timing \
   top-place top-finish top-eco early early-partition early-top floorplan-check \
-  signoff signoff-partition signoff-top views views-check clean
+  eco1-src eco1-function eco1-bench eco1-mutants eco1-coverage eco1-synth eco1 eco1-stage \
+  signoff signoff-partition signoff-top signoff-eco1 views views-check clean
 
 # Continuous integration: every step, then one summary line
 ci:
@@ -79,10 +80,61 @@ top-finish: partition-abstract
 # taps once more. The third changes no clock tap and only repairs what the
 # second one's reroutes left, and it keeps a clean database as it is.
 top-eco:
-	$(TOP_FLOW) eco ECO_VARIANT=eco1
-	$(TOP_FLOW) eco ECO_VARIANT=eco2 ECO_SOURCE=$(TOP_ECO1)/6_1_fill.odb
-	$(TOP_FLOW) eco ECO_VARIANT=eco ECO_SOURCE=$(TOP_ECO2)/6_1_fill.odb ECO_CLOCK=0
+	$(TOP_FLOW) eco ECO_VARIANT=eco_pass1
+	$(TOP_FLOW) eco ECO_VARIANT=eco_pass2 ECO_SOURCE=$(TOP_PASS1)/6_1_fill.odb
+	$(TOP_FLOW) eco ECO_VARIANT=eco ECO_SOURCE=$(TOP_PASS2)/6_1_fill.odb ECO_CLOCK=0
 	$(TOP_FLOW) eco_finish
+
+# ECO 1, the BCID offset, on release 1.1's final routed top
+# The RTL and testbench patches are applied to a copy under build/, and the
+# ECO's synthesis runs as the flow variant eco1 on the patched copy. Its cones
+# go into the routed database by eco/eco1/eco.tcl, and the stock final report
+# and GDS merge finish the variant.
+ECO1_SRC := $(BUILD)/eco1/src
+ECO1_RESULTS := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1
+ECO1_RTL = $(filter-out %/ctp_partition.sv,$(wildcard $(ECO1_SRC)/rtl/*.sv))
+ECO1_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/bedale_ctp/config.mk \
+  WORK_HOME=$(BUILD)/flow/bedale_ctp FLOW_VARIANT=eco1 NUM_CORES=$(CORES) PARTITIONS=$(PARTITIONS) \
+  PARTITION_DIR=$(PARTITION_RESULTS)
+
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/rtl.patch
+	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/tb.patch
+
+eco1-function:
+	signoff run signoff/bedale_ctp_eco1.toml --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/eco1_function
+
+eco1-bench: eco1-src
+	signoff run signoff/bedale_ctp_eco1.toml --only lock,design,bench -j $(CORES) --out $(BUILD)/signoff/eco1_bench
+
+eco1-mutants: eco1-src
+	signoff run signoff/bedale_ctp_eco1.toml --only mutants -j $(CORES) --out $(BUILD)/signoff/eco1_mutants
+
+eco1-coverage: eco1-src
+	signoff run signoff/bedale_ctp_eco1.toml --only coverage -j $(CORES) --out $(BUILD)/signoff/eco1_coverage
+
+eco1-synth: eco1-src sram-views
+	$(ECO1_ORFS) VERILOG_FILES="$(ECO1_RTL)" synth
+
+eco1: eco1-synth
+	$(MAKE) eco1-stage
+
+# The ECO stage alone, on the synthesis that is there
+eco1-stage:
+	python3 eco/eco1/cones.py --start $(TOP_FINAL)/6_final.v --synth $(ECO1_RESULTS)/1_2_yosys.v \
+	  --liberty $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  --macro-liberty $(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib \
+	  --out $(ECO1_RESULTS)/cones.json > $(ECO1_RESULTS)/cones.log
+	cp $(TOP_FINAL)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	rm -f $(ECO1_RESULTS)/6_1_fill.odb
+	env ECO1_START=$(TOP_FINAL)/6_final.odb ECO1_CONES=$(ECO1_RESULTS)/cones.tcl \
+	  ECO1_SDC=$(ROOT)/constraints/bedale_ctp.func.sdc \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1
+	test -s $(ECO1_RESULTS)/6_1_fill.odb
+	$(ECO1_ORFS) do-6_report do-gds
 
 # Hand-off views of the top from its final database: GDS, LEF with the pins'
 # antenna areas, a late and an early Liberty view for each corner (each corner
@@ -148,7 +200,7 @@ floorplan-check:
 	$(TOP_FLOW) check
 
 # Sign-off of every level from a clean build, then the project's own checks
-signoff: signoff-partition signoff-top own-checks
+signoff: signoff-partition signoff-top signoff-eco1 own-checks
 
 signoff-partition: partition-finish
 	$(MAKE) partition-abstract PARTITION_VIEWS=6_final
@@ -159,8 +211,16 @@ signoff-top: signoff-partition
 	$(MAKE) top-eco PARTITION_VIEWS=6_final
 	signoff run signoff/bedale_ctp.toml -j $(CORES) --out $(BUILD)/signoff/bedale_ctp
 
+signoff-eco1: signoff-top
+	$(MAKE) eco1 PARTITION_VIEWS=6_final
+	signoff run signoff/bedale_ctp_eco1.toml -j $(CORES) --out $(BUILD)/signoff/bedale_ctp_eco1
+
+# The own checks on release 1.1's top and on the ECO's top, each in a folder of
+# its own; both run before either verdict counts
 own-checks:
-	scripts/own_checks.sh
+	status=0; scripts/own_checks.sh || status=1; \
+	  OWN_DIR=build/own_eco1 TOP_DB=$(ECO1_RESULTS)/6_final.odb TOP_SIGNOFF=build/signoff/bedale_ctp_eco1 \
+	  scripts/own_checks.sh || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/xcheck $(BUILD)/own $(BUILD)/ci

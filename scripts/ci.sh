@@ -34,6 +34,11 @@ export PARTITION_VIEWS=3_place
 make function CORES="$cores" > "$log_dir/function-run.log" 2>&1 &
 function_job=$!
 
+# ECO 1: its patches on a copy, and the lock, design, bench and mutant checks of
+# its level on that copy
+( make eco1-src && make eco1-function CORES=4 ) > "$log_dir/eco1-function-run.log" 2>&1 &
+eco1_job=$!
+
 # Waits for the background function run and shows its log
 function_result() {
   wait "$function_job"
@@ -50,6 +55,14 @@ step early-top make early-top CORES=4
 step floorplan-check make floorplan-check
 
 step function function_result
+
+eco1_result() {
+  wait "$eco1_job"
+  local status=$?
+  cat "$log_dir/eco1-function-run.log"
+  return $status
+}
+step eco1-function eco1_result
 
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "ci: $passed passed, $failed failed"

@@ -3,8 +3,11 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-out=build/own
+# OWN_DIR and TOP_DB run the checks on another top database, such as an ECO's,
+# with TOP_SIGNOFF naming the sign-off run of that database
+out=${OWN_DIR:-build/own}
 logs=$out/logs
+export OWN_INPUTS=$out/inputs
 jobs_limit=4
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -41,7 +44,9 @@ not_run() {
 sta_step() {
   local name=$1 script=$2
   shift 2
-  step "$name" env "$@" sta -no_init -exit "scripts/$script"
+  local kind=clock
+  [ "$script" = flat_timing.tcl ] && kind=flat
+  step "$name" env OWN_OUT="$out/$kind" "$@" sta -no_init -exit "scripts/$script"
 }
 
 # Netlist and parasitics of one level
@@ -50,6 +55,9 @@ sta_step() {
 prepare() {
   local level=$1 database=$2
   local inputs=$out/inputs/$level signoff_dir=build/signoff/$level
+  if [ "$level" = bedale_ctp ]; then
+    signoff_dir=${TOP_SIGNOFF:-build/signoff/bedale_ctp}
+  fi
   rm -rf "$inputs"
   mkdir -p "$inputs"
   if [ ! -s "$database" ]; then
@@ -102,7 +110,7 @@ if [ "$partition_ready" = 1 ]; then
     sta_step "clock-ctp_partition-$corner" clock_report.tcl OWN_LEVEL=ctp_partition OWN_CORNER=$corner
   done
   sta_step hold-buffers-ctp_partition hold_buffers.tcl OWN_LEVEL=ctp_partition
-  step scan-shift-ctp_partition scripts/scan_shift/run.sh ctp_partition
+  step scan-shift-ctp_partition scripts/scan_shift/run.sh ctp_partition "$out/scan_shift/ctp_partition"
 else
   for name in clock-ctp_partition-ss_100C_1v60 clock-ctp_partition-ff_n40C_1v95 hold-buffers-ctp_partition \
               scan-shift-ctp_partition; do
@@ -141,7 +149,7 @@ for entry in "${top_steps[@]}"; do
   fi
 done
 if [ "$top_ready" = 1 ]; then
-  step scan-shift-bedale_ctp scripts/scan_shift/run.sh bedale_ctp
+  step scan-shift-bedale_ctp scripts/scan_shift/run.sh bedale_ctp "$out/scan_shift/bedale_ctp"
 else
   not_run scan-shift-bedale_ctp "no routed top database with its partition (see inputs-bedale_ctp)"
 fi

@@ -1,0 +1,756 @@
+# ECO 1 on release 1.1's final routed top: the patched RTL's cones in place of the old logic
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO1_START)
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(REPORTS_DIR)
+set ::run_start [clock seconds]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO1_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc step_done {name start} {
+  utl::info FLW 940 [format "ECO 1 step %s: %d s" $name [expr {[clock seconds] - $start}]]
+}
+
+# Names from the netlists: the database escapes the brackets of flat names
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 941 "ECO 1: no instance $name in the start database"
+  }
+  return $inst
+}
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+  }]]
+}
+
+# Snapshot of the start, for the reroute and the figures
+set start_masters [dict create]
+set start_locations [dict create]
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_locations [$inst getName] [$inst getLocation]
+}
+set start_signatures [dict create]
+foreach net [$block getNets] {
+  dict set start_signatures [$net getName] [net_pins $net]
+}
+
+source $::env(ECO1_CONES)
+utl::info FLW 942 "ECO 1: [llength $eco_cells] cone cells, [llength $eco_registers] new registers, [llength $eco_changed_pins] changed pins"
+
+# Fill comes out so that the new cells find free sites, and goes back in at the end
+set start [clock seconds]
+remove_fillers
+step_done remove_fillers $start
+
+
+# Nets of the cones
+# Each synthesized net of a cone becomes a new net, and a reference to the
+# start names the driver pin of the net to join.
+set new_nets [dict create]
+set inverters [dict create]
+set tie_count 0
+proc cone_net {name} {
+  if {![dict exists $::new_nets $name]} {
+    dict set ::new_nets $name [odb::dbNet_create $::block "eco1_net_[dict size $::new_nets]"]
+  }
+  return [dict get $::new_nets $name]
+}
+
+proc start_net {reference} {
+  set kind [lindex $reference 0]
+  switch $kind {
+    net {
+      return [cone_net [lindex $reference 1]]
+    }
+    instance {
+      set inst [find_inst [lindex $reference 1]]
+      set pin [string map {[ \\[ ] \\]} [lindex $reference 2]]
+      set iterm [$inst findITerm [lindex $reference 2]]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm $pin]
+      }
+      if {$iterm eq "NULL"} {
+        utl::error FLW 943 "ECO 1: no pin [lindex $reference 2] on [lindex $reference 1]"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "eco1_tap_[$inst getId]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+      }
+      return $net
+    }
+    invert {
+      # A start net that has the cone's net inverted, through one inverter each
+      set source [start_net [list instance {*}[lrange $reference 1 2]]]
+      if {![dict exists $::inverters $source]} {
+        set inverter [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__inv_2] \
+          "eco1_invert_[dict size $::inverters]"]
+        set net [odb::dbNet_create $::block "eco1_invert_net_[dict size $::inverters]"]
+        [$inverter findITerm A] connect $source
+        [$inverter findITerm Y] connect $net
+        lappend ::new_insts $inverter
+        dict set ::inverters $source $net
+      }
+      return [dict get $::inverters $source]
+    }
+    port {
+      set bterm [$::block findBTerm [db_name [lindex $reference 1]]]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 944 "ECO 1: no port [lindex $reference 1]"
+      }
+      # Past the port's input buffer, which keeps the port's own load
+      set net [$bterm getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+        set net [[[lindex $loads 0] getInst] findITerm X]
+        set net [$net getNet]
+      }
+      return $net
+    }
+    const {
+      set tie [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__conb_1] "eco1_tie_$::tie_count"]
+      set net [odb::dbNet_create $::block "eco1_tie_net_$::tie_count"]
+      incr ::tie_count
+      [$tie findITerm [expr {[lindex $reference 1] ? "HI" : "LO"}]] connect $net
+      lappend ::new_insts $tie
+      return $net
+    }
+  }
+  utl::error FLW 945 "ECO 1: unknown reference $reference"
+}
+
+# Cone cells
+set start [clock seconds]
+set new_insts {}
+set cell_index 0
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  set master_object [$db findMaster $master]
+  if {$master_object eq "NULL"} {
+    utl::error FLW 946 "ECO 1: no master $master"
+  }
+  set inst [odb::dbInst_create $block $master_object "eco1_cell_$cell_index"]
+  incr cell_index
+  lappend new_insts $inst
+  foreach {pin reference} $pins {
+    [$inst findITerm $pin] connect [start_net $reference]
+  }
+}
+
+# New registers, as scan flops of their own size
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master pins twins
+  regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master -> flop
+  set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__s$flop] [db_name $name]]
+  lappend new_insts $inst
+  lappend new_registers [list $inst $twins]
+  foreach {pin reference} $pins {
+    [$inst findITerm $pin] connect [start_net $reference]
+  }
+}
+
+# Changed registers take their next state from the cones
+set old_nets {}
+set changed_count 0
+foreach changed $eco_changed_pins {
+  lassign $changed name pin reference
+  if {$name eq "port"} {
+    utl::error FLW 947 "ECO 1: output port $pin changed, which the ECO does not handle"
+  }
+  set iterm [[find_inst $name] findITerm $pin]
+  set net [start_net $reference]
+  if {[$iterm getNet] eq $net} {
+    continue
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  incr changed_count
+}
+utl::info FLW 948 "ECO 1: [llength $new_insts] new cells, $changed_count register pins moved to the cones"
+step_done netlist $start
+
+# Dead logic
+# The old cones are swept from the nets that lost a load: a cell whose every
+# output drives nothing (antenna diodes aside) goes, and then its inputs are
+# looked at in turn. Registers, macros and cells without outputs stay.
+proc live_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+      return 1
+    }
+  }
+  return 0
+}
+set start [clock seconds]
+set removed {}
+set work $old_nets
+while {[llength $work]} {
+  set net [lindex $work end]
+  set work [lrange $work 0 end-1]
+  if {[live_loads $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst isDoNotTouch]} {
+    continue
+  }
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  set dead 1
+  foreach iterm $outputs {
+    if {[$iterm getNet] ne "NULL" && [live_loads [$iterm getNet]]} {
+      set dead 0
+    }
+  }
+  if {!$dead} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend work [$iterm getNet]
+    }
+  }
+  set output_nets [lmap iterm $outputs {expr {[$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach output $output_nets {
+    foreach iterm [$output getITerms] {
+      set diode [$iterm getInst]
+      lappend removed [$diode getName]
+      odb::dbInst_destroy $diode
+    }
+    odb::dbNet_destroy $output
+  }
+}
+utl::info FLW 949 "ECO 1: [llength $removed] cells of the old cones removed"
+set stream [open $reports/eco1_removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
+step_done sweep $start
+
+# Placement of the new cells
+# Each new cell starts where its drivers and loads are: an input pin pulls it
+# towards its net's driver, an output pin towards the net's loads. A few
+# rounds of averaging settle cells that only meet other new cells.
+set start [clock seconds]
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
+set anchors [dict create]
+foreach inst $new_insts {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set others {}
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend others $driver
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list fixed [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend others $load
+        }
+      }
+    }
+    foreach other $others {
+      if {[dict exists $is_new [$other getInst]]} {
+        lappend points [list new [$other getInst]]
+      } else {
+        lappend points [concat fixed [pin_xy $other]]
+      }
+    }
+  }
+  dict set anchors $inst $points
+}
+set positions [dict create]
+foreach inst $new_insts {
+  set xs {}
+  set ys {}
+  foreach point [dict get $anchors $inst] {
+    if {[lindex $point 0] eq "fixed"} {
+      lappend xs [lindex $point 1]
+      lappend ys [lindex $point 2]
+    }
+  }
+  if {![llength $xs]} {
+    set core [$block getCoreArea]
+    set xs [list [expr {([$core xMin] + [$core xMax]) / 2}]]
+    set ys [list [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+  dict set positions $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc settle {} {
+  for {set round 0} {$round < 30} {incr round} {
+    foreach inst $::new_insts {
+      set sx 0.0
+      set sy 0.0
+      set count 0
+      foreach point [dict get $::anchors $inst] {
+        if {[lindex $point 0] eq "fixed"} {
+          lassign [lrange $point 1 2] x y
+        } else {
+          lassign [dict get $::positions [lindex $point 1]] x y
+        }
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+      if {$count} {
+        dict set ::positions $inst [list [expr {$sx / $count}] [expr {$sy / $count}]]
+      }
+    }
+  }
+}
+settle
+
+# Clock, reset and scan enable of the new registers
+# Each takes the pins of a register of its unit with the same clock and reset,
+# so that it hangs on that register's clock leaf: the leaf whose buffer lies
+# nearest to where the register's logic puts it. A leaf takes at most three
+# new sinks, which keeps the delay of its other sinks within a few
+# picoseconds, and the register is then pulled to its leaf buffer.
+proc position_distance {position inst} {
+  lassign $position xa ya
+  lassign [$inst getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+set leaf_added [dict create]
+set chain_twins {}
+foreach entry $new_registers {
+  lassign $entry inst twins
+  set best ""
+  foreach twin $twins {
+    set other [find_inst $twin]
+    set leaf [[$other findITerm CLK] getNet]
+    if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= 3} {
+      continue
+    }
+    set buffer [[$leaf getFirstOutput] getInst]
+    set leaf_distance [position_distance [dict get $positions $inst] $buffer]
+    if {$best eq "" || $leaf_distance < $best_distance} {
+      set best $other
+      set best_distance $leaf_distance
+      set best_buffer $buffer
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 958 "ECO 1: no clock leaf left for [$inst getName]"
+  }
+  dict incr leaf_added [[$best findITerm CLK] getNet]
+  foreach pin {CLK RESET_B SET_B SCE} {
+    set own [$inst findITerm $pin]
+    set theirs [$best findITerm $pin]
+    if {$own ne "NULL" && $theirs ne "NULL" && [$theirs getNet] ne "NULL"} {
+      $own connect [$theirs getNet]
+    }
+  }
+  lappend chain_twins $best
+  lassign [pin_xy [$best_buffer findITerm X]] x y
+  set points [dict get $anchors $inst]
+  set weight [expr {max(4, [llength $points])}]
+  for {set copy 0} {$copy < $weight} {incr copy} {
+    lappend points [list fixed $x $y]
+  }
+  dict set anchors $inst $points
+  utl::info FLW 950 [format "ECO 1: %s clocked from %s (as %s), %.1f um from its buffer before placement" \
+    [$inst getName] [[[$best findITerm CLK] getNet] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+settle
+
+foreach inst $new_insts {
+  lassign [dict get $positions $inst] x y
+  $inst setOrient R0
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize only the new cells, with every start cell locked
+proc legalize {} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[info exists ::env(ECO1_PLACER)] && $::env(ECO1_PLACER) eq "global"} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_placement -skip_initial_place -routability_driven -density $::env(ECO1_DENSITY) -skip_io
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+step_done placement $start
+
+proc distance {a b} {
+  lassign [$a getLocation] xa ya
+  lassign [$b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  set buffer [[[$inst findITerm CLK] getNet] getFirstOutput]
+  utl::info FLW 960 [format "ECO 1: %s placed %.1f um from its clock buffer" [$inst getName] \
+    [expr {[distance $inst [$buffer getInst]] / 1000.0}]]
+}
+
+# Scan chain
+# The new registers go into the chain behind the nearest twin whose output
+# feeds exactly one scan input, in the order of a walk from it to the nearest
+# next register.
+set anchor ""
+foreach twin $chain_twins {
+  set q [$twin findITerm Q]
+  set scan_loads [lmap iterm [[$q getNet] getITerms] {
+    expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+  }]
+  if {[llength $scan_loads] == 1 && [llength [[$q getNet] getBTerms]] == 0} {
+    set anchor $twin
+    set next_scan [lindex $scan_loads 0]
+    break
+  }
+}
+if {$anchor eq ""} {
+  utl::error FLW 951 "ECO 1: no register near the new ones feeds exactly one scan input"
+}
+set left [lmap entry $new_registers {lindex $entry 0}]
+set previous $anchor
+set order {}
+while {[llength $left]} {
+  set best [lindex $left 0]
+  foreach inst $left {
+    if {[distance $previous $inst] < [distance $previous $best]} {
+      set best $inst
+    }
+  }
+  set left [lsearch -all -inline -not -exact $left $best]
+  [$best findITerm SCD] connect [[$previous findITerm Q] getNet]
+  lappend order [$best getName]
+  set previous $best
+}
+$next_scan disconnect
+$next_scan connect [[$previous findITerm Q] getNet]
+utl::info FLW 952 "ECO 1: scan chain [$anchor getName] -> [join $order { -> }] -> [[$next_scan getInst] getName]"
+step_done clock_and_scan $start
+
+# Repairs on the touched nets
+# Every net whose pins did not change is dont_touch while the resizer runs,
+# so that only the new and the rewired nets get buffers or sizes.
+set start [clock seconds]
+set kept {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $start_signatures $name] && [dict get $start_signatures $name] eq [net_pins $net]
+      && ![$net isDoNotTouch] && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+}
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend kept $net
+      }
+    }
+    continue
+  }
+  # Start cells off the touched nets keep their size
+  if {![dict exists $start_masters [$inst getName]]} {
+    continue
+  }
+  set touched 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
+    $inst setDoNotTouch 1
+    lappend kept_insts $inst
+  }
+}
+estimate_parasitics -placement
+set margins {}
+append_env_var margins SLEW_MARGIN -slew_margin 1
+append_env_var margins CAP_MARGIN -cap_margin 1
+repair_design {*}$margins -match_cell_footprint -verbose
+repair_timing -setup -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+foreach net $kept {
+  $net setDoNotTouch 0
+}
+foreach inst $kept_insts {
+  $inst setDoNotTouch 0
+}
+
+# A start cell that the repair resized stays where it is. Where the new size
+# would overlap a neighbour, it gets its old size back.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set resized 0
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name] || [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set overlap 0
+  foreach entry [dict get $row_cells [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$other ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      set overlap 1
+      break
+    }
+  }
+  if {$overlap} {
+    $inst swapMaster [$db findMaster [dict get $start_masters $name]]
+    incr reverted
+  } else {
+    incr resized
+  }
+}
+utl::info FLW 959 "ECO 1: $resized start cells resized in place, $reverted given their old size back where the new one did not fit"
+step_done repair $start
+report_checks -path_delay min -group_path_count 10 -format end > $reports/eco1_hold_estimated.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/eco1_setup_estimated.rpt
+legalize
+
+# Reroute the touched nets
+set start [clock seconds]
+set reroute [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $start_signatures $name] || [dict get $start_signatures $name] ne [net_pins $net]} {
+    dict set reroute $net 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_locations $name] && [dict get $start_locations $name] ne [$inst getLocation]} {
+    utl::warn FLW 953 "ECO 1: start cell $name moved"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set reroute [$iterm getNet] 1
+      }
+    }
+  }
+}
+set destroyed 0
+dict for {net flag} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 954 "ECO 1: [dict size $reroute] nets to route, $destroyed wires removed"
+# Global routing takes the wires of the untouched nets off its resources and
+# routes the nets that have none
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $reports/eco1_congestion.rpt
+step_done global_route $start
+
+# Overflowing regions are planned again as a whole
+# The touched nets crowd the channel between the bunch-group block and the
+# first partition, where the input stage's BCID registers sit. Around the
+# untouched wires there, the first trials' global routes overflowed about
+# 2,100 times, and detailed routing still had 3,500 violations after five
+# rounds. Every signal net with pins on both sides of an overflowing 50 um
+# square, or inside it, gives up its wires too, and global routing then
+# plans all of them together. In a trial that halved the overflow and the
+# violations of detailed routing's first round.
+set start [clock seconds]
+proc overflow_bins {file} {
+  set bins [dict create]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach {match x y} [regexp -all -inline {overflow:\d+\s+bbox = \(([\d.]+), ([\d.]+)\)} $text] {
+    dict set bins "[expr {int($x / 50)}],[expr {int($y / 50)}]" 1
+  }
+  return $bins
+}
+set hot [overflow_bins $reports/eco1_congestion.rpt]
+set replanned 0
+if {[dict size $hot]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [expr {int($x / 50000)}]
+      lappend ys [expr {int($y / 50000)}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set meets 0
+    dict for {key flag} $hot {
+      lassign [split $key ,] bx by
+      if {$bx >= $x0 && $bx <= $x1 && $by >= $y0 && $by <= $y1} {
+        set meets 1
+        break
+      }
+    }
+    if {$meets} {
+      odb::dbWire_destroy [$net getWire]
+      dict set reroute $net 1
+      incr replanned
+    }
+  }
+  utl::info FLW 963 "ECO 1: [dict size $hot] overflowing 50 um squares, $replanned more nets planned again"
+  global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $reports/eco1_congestion_replanned.rpt
+  step_done global_route_replanned $start
+}
+write_db $::env(RESULTS_DIR)/6_0_eco1_grt.odb
+if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "global_route"} {
+  exit
+}
+
+# Detailed routing also rips up and reroutes untouched nets near the touched
+# ones, and in trial 7 it stopped after four rounds with DRT-0206 on one of
+# them (net9352, a driver pin not reached), which loses the whole run. Such
+# nets give up their wires and are routed again, up to twice.
+proc broken_nets {files} {
+  set names {}
+  foreach file $files {
+    if {![file exists $file]} {
+      continue
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    foreach {match name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+proc route {label} {
+  set start [clock seconds]
+  set report $::reports/eco1_${label}_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    set tee $::reports/eco1_${label}_$attempt.log
+    utl::teeFileBegin $tee
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set names [broken_nets [list $tee [file join $::env(LOG_DIR) 6_0_eco1.log]]]
+    if {$attempt > 2 || ![llength $names]} {
+      utl::error FLW 964 "ECO 1 $label: detailed routing failed: $message"
+    }
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 965 "ECO 1 $label: detailed routing stopped on [join $names {, }]; their wires are removed and routing runs again"
+    global_route -congestion_iterations 10 -allow_congestion -verbose
+  }
+  set count [llength [lsearch -all [split [exec cat $report] \n] "violation type:*"]]
+  utl::info FLW 955 "ECO 1 $label: $count routing violations"
+  step_done $label $start
+}
+route detailed_route
+
+# Antenna rounds on what the reroute left
+for {set round 1} {$round <= 3} {incr round} {
+  set count [check_antennas -report_file $reports/eco1_antennas_$round.log]
+  utl::info FLW 956 "ECO 1 antenna round $round: $count nets over an antenna rule"
+  if {$count == 0} {
+    break
+  }
+  repair_antennas -allow_congestion
+  route antenna_route$round
+}
+write_db $::env(RESULTS_DIR)/6_0_eco1_routed.odb
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+utl::info FLW 957 [format "ECO 1: %d s in all" [expr {[clock seconds] - $::run_start}]]
