@@ -386,6 +386,20 @@ class Miter:
                 return self.input(key)
             return nets.setdefault(bit, f"{prefix}{len(nets)}")
 
+        # equiv_simple proves each point while it takes the others as equal,
+        # and a point's output that is only another name of an inner net would
+        # make every cone through that net take it as equal too (a changed
+        # staging data bit was then proved equal). So each point gets its own
+        # copy of the cell that drives it.
+        def own(bit):
+            bit = design.net(bit)
+            if design.leaf_key(bit) is not None:
+                return net(bit)
+            cell, pin, index, width = design.driver[bit]
+            master, pins = design.cells[cell]
+            inputs = {name: net(pins[name][0]) for name in design.inputs.get(master, []) if name in pins}
+            return "(" + verilog_expression(design.functions[master][pin], inputs) + ")"
+
         lines = []
         roots = []
         for key, kind, data in endpoints:
@@ -405,20 +419,20 @@ class Miter:
                 pins = design.cells[data][1]
                 q = self.input(f"{data}/Q")
                 if "D" in pins:
-                    value = net(pins["D"][0])
+                    value = own(pins["D"][0])
                     if "DE" in pins:
-                        enable = net(pins["DE"][0])
+                        enable = own(pins["DE"][0])
                         value = f"({enable} & {value}) | (~{enable} & {q})"
                 else:
-                    value = net(pins["GATE"][0])
+                    value = own(pins["GATE"][0])
                 lines.append(f"  assign {self.output(key + ':next')} = {value};")
                 for pin in ("RESET_B", "SET_B"):
                     if pin in pins:
-                        lines.append(f"  assign {self.output(key + ':' + pin)} = {net(pins[pin][0])};")
+                        lines.append(f"  assign {self.output(key + ':' + pin)} = {own(pins[pin][0])};")
             elif kind == "inverted":
-                lines.append(f"  assign {self.output(key)} = ~{net(data)};")
+                lines.append(f"  assign {self.output(key)} = ~{own(data)};")
             else:
-                lines.append(f"  assign {self.output(key)} = {net(data)};")
+                lines.append(f"  assign {self.output(key)} = {own(data)};")
         wires = [f"  wire {wire};" for wire in nets.values()]
         return name, lines, wires
 
@@ -473,6 +487,8 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="only prove the two netlists equal, as after the ECO; fails on any difference")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="output ports that scan insertion drives, which the RTL leaves open")
     parser.add_argument("--macro-liberty", nargs="*", default=[], help="Liberty views of the macros and blocks")
@@ -537,6 +553,14 @@ def main():
     print(f"changed macro inputs and output ports: {len(endpoints)}")
     for endpoint in endpoints:
         print(f"  changed {endpoint[0]}/{endpoint[1]}[{endpoint[2]}]")
+
+    if args.check:
+        if changed or new or endpoints:
+            print(f"FAIL  the netlists differ: {len(changed)} registers, {len(new)} new registers, "
+                  f"{len(endpoints)} macro inputs and outputs")
+            return 1
+        print(f"PASS  the netlists are equal at every register, macro input and output port ({compared} points)")
+        return 0
 
     # A data or enable pin of a changed register keeps its net where that net
     # already has the new function (most enables of the staging registers)

@@ -254,6 +254,7 @@ puts $stream [join [lsort $removed] \n]
 close $stream
 step_done sweep $start
 
+
 # Placement of the new cells
 # Each new cell starts where its drivers and loads are: an input pin pulls it
 # towards its net's driver, an output pin towards the net's loads. A few
@@ -424,20 +425,6 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
-if {[info exists ::env(ECO1_PLACER)] && $::env(ECO1_PLACER) eq "global"} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-  global_placement -skip_initial_place -routability_driven -density $::env(ECO1_DENSITY) -skip_io
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize
 step_done placement $start
 
@@ -491,6 +478,23 @@ $next_scan disconnect
 $next_scan connect [[$previous findITerm Q] getNet]
 utl::info FLW 952 "ECO 1: scan chain [$anchor getName] -> [join $order { -> }] -> [[$next_scan getInst] getName]"
 step_done clock_and_scan $start
+
+# The edited netlist must equal the patched RTL's synthesis at every register
+# once the new registers have their clock and reset, before any routing: the
+# proof takes half a minute, and an error that only sign-off's equiv finds
+# costs the whole route (trial 8 routed a netlist with 66 wrong registers)
+set start [clock seconds]
+write_verilog $::env(RESULTS_DIR)/6_0_eco1_netlist.v
+if {[catch {exec python3 $::env(ECO1_CONES_SCRIPT) --check --start $::env(RESULTS_DIR)/6_0_eco1_netlist.v \
+      --synth $::env(ECO1_SYNTH) --liberty $::env(ECO1_LIBERTY) --macro-liberty {*}$::env(ECO1_MACRO_LIBERTY) \
+      --out $::env(RESULTS_DIR)/check.json} output]} {
+  utl::error FLW 967 "ECO 1: the edited netlist is not the synthesized one:\n$output"
+}
+utl::info FLW 967 "ECO 1: [lindex [split [string trim $output] \n] end]"
+step_done netlist_check $start
+if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "netlist"} {
+  exit
+}
 
 # Repairs on the touched nets
 # Every net whose pins did not change is dont_touch while the resizer runs,
