@@ -224,6 +224,10 @@ queueing a broadcast command                       write ``CMD_TIME``, then ``CM
 a packet in flight at ``rst_core_n``               expect no answer, and a waiting answer is dropped;
                                                    ``cfg_in_ready`` rises in the first cycle after the reset's
                                                    synchronizer releases
+setting the BCID of the orbit strobe (ECO 1)       write ``BCID_OFFSET`` (0x0009), which unlocks the BCID; no
+                                                   crossing is accepted from the write until two crossings after the
+                                                   next strobe; a write packet across 0x0009 also writes it, where
+                                                   release 1.1 ignored that word
 =================================================  ==================================================================
 
 A table word takes one configuration slot, so a table write runs at one entry per crossing and a table read at one

@@ -717,9 +717,11 @@ new: ``u_config.bcid_offset[11:0]``,            13         the register and its 
 
 Up to registers and ports the cones hold 661 cells. Two kinds of proof then shrink them. The 192 enable pins of the
 staging registers already have their new function, so they keep their nets and only the data pins move. And of 347
-nets in the cones that random vectors matched to a net of the routed top, or to its inverse, yosys proved 319 equal.
-With those as cut points, 298 cells are copied, and 31 of the cut points join the routed top's net through an
-inverter.
+nets in the cones that random vectors matched to a net of the routed top, or to its inverse, yosys proved 314 equal.
+With those as cut points, 325 cells are copied, and 32 of the cut points join the routed top's net through an
+inverter. Each proof point has its own copy of its driving cell, because yosys' equiv_simple takes every other point
+as equal while it proves one. Before anything is placed, the edited netlist is proved equal to the synthesized one at
+every register, macro input and output port.
 
 Placement
   Each new cell starts at the mean of its drivers' pins (for its inputs) and its loads' pins (for its output), and

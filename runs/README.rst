@@ -273,3 +273,14 @@ each run is in the file named in the first column.
      - 0 (no slew pin, no antenna net)
      - 176,731 (top)
      - -
+   * - ``c1_eco1_trials.rst`` (trials 1 to 8)
+     - top, ECO 1 on r7's routed top
+     - f632c2e
+     - detailed routing of the touched nets, not converged; netlist with five wrong cut points (sign-off's equiv)
+     - -
+     - -
+     - -
+     - 718 after replanning (trial 8)
+     - 1,176 after 67 rounds (trial 8)
+     - -
+     - 341 to 348 new, 263 to 268 removed

@@ -13,16 +13,17 @@ The synthesized netlist has 2,397 registers against the routed top's 2,384. yosy
 (every register's next state in the functional mode, every macro input and output port), and the 233 others are the
 changed registers of the specification's table. The first extraction copied the cones up to registers and ports
 (690 cells). Cut points proved equal to nets of the routed top brought that to 335, keeping the 192 enable pins of the
-staging registers on their nets to the same 335 with 227 register pins moved instead of 391, and cut points through an
-inverter to 298 cells (``cones.log``)::
+staging registers on their nets moved 227 register pins instead of 391, and cut points through an inverter gave 298
+cells. Five of those cut points were wrong (see *Wrong cut points* below), and with the proof mended the cones have
+325 cells (``cones.log`` of trial 9)::
 
     register pins that keep their net: 192 of 425
     cone cells up to registers and ports: 661
-    cut points, round 1: 347 candidates, 319 proved
-    cut points used: 155, 31 of them through an inverter
-    cone cells: 298
+    cut points, round 1: 347 candidates, 314 proved
+    cut points used: 163, 32 of them through an inverter
+    cone cells: 325
 
-The sweep removed 263 to 268 gates of the old cones with their antenna diodes.
+The sweep removed 263 to 268 gates of the old cones with their antenna diodes in trials 1 to 8, and 298 in trial 9.
 
 Placement and routing
 ---------------------
@@ -43,6 +44,10 @@ Placement and routing
      - start cells dont_touch in the repair
      - -
      - RSZ-3006, no buffer in front of a dont_touch load; stopped
+   * - 2b
+     - start cells resized only where the new size fits in place, else given their old size back
+     - 2,184
+     - stopped at global routing; detailed routing of its database for two rounds left 5,254 violations, 4,431 of them shorts, 4,009 in the channel below (x 900 to 1100 um, y 1200 to 1400 um); a global route of every net of its database overflowed 777 times
    * - 3
      - incremental global route (``-start_incremental``)
      - -
@@ -71,13 +76,17 @@ Placement and routing
      - cut points through inverters (298 cells), the replanning rule of 6r by overflow squares (695 more nets)
      - 1,916, then 718
      - 6,568, 2,078, 1,828, 1,167 violations; stopped with DRT-0206 on an untouched net (net9352)
+   * - 8
+     - trial 7 with a retry after DRT-0206
+     - 1,916, then 718
+     - the same stop after four rounds, then the retry kept the partial routes and went from 2,353 to 1,176 violations in 63 more rounds (about 55 minutes), where it stalled; stopped
 
 Global routing counts the untouched wires against its resources(2,659,254 of 2,939,522 left), so the overflow above is
 where the touched nets meet the routed top. It lies in the 60 um channel between the bunch-group block and the first
 partition (x 1002 to 1064 um, y 1134 to 1470 um), which holds the input stage's BCID registers, the leaves of the
 configuration unit's first clock group and the partition register bus. There the old cones had 170 cells and the new
-ones 257, with 109 repair buffers. A global route of every net of the ECO's database overflowed 557 times, all in that
-channel (the routed top's own global route had none), so the channel is short of tracks for the new logic, and no
+ones 257, with 109 repair buffers. A global route of every net of trial 2b's database overflowed 777 times, mostly in
+that channel (the routed top's own global route had none), so the channel is short of tracks for the new logic, and no
 placement of the new cells alone cured it.
 
 The replanning rule takes every signal net with pins on both sides of an overflowing 50 um square off its wires and
@@ -93,7 +102,35 @@ ones, and it stopped in its post-processing on one of them::
 ``net9352`` is a two-pin net of the routed top below the first partition (``place9365/X`` to ``place9364/A``). The
 script now catches that stop, takes the named nets off their wires and routes again, up to twice.
 
+Wrong cut points
+----------------
+
+Sign-off's equiv, run alone on trial 8's netlist (its global-route database), failed::
+
+    FAIL  equiv        5 of 6 items passed, 29 s
+            fail registers: 66 of 2396 registers' next states differ from the synthesised netlist:
+            u_config.response_header[10], u_config.response_header[8], u_config.staging[0][10], ...
+
+The 64 staging registers of bits 2, 3, 4 and 10 had been moved to nets of the routed top that ``cones.py`` had
+proved equal to the new staging data, and they are not: the new data read ``BCID_OFFSET`` at 0x0009, where the old
+nets read 0. Each such net was proved wrong when alone, and right in the batch of 347 candidates. equiv_simple proves
+each point while it takes the others as equal, and a point's output that was only another name of a net inside
+other cones (``assign point = net``) made those cones take that net as equal too. A bisection of the batch found one
+such partner (``_1256_``) for staging data bit 2. Each point now gets its own copy of the cell that drives it, which
+proves 314 of the 347 candidates (5 fewer) and leaves 325 cone cells.
+
+The ECO now also proves its edited netlist equal to the synthesized one at every register, macro input and output
+port before it places anything (``cones.py --check``). The check was first put right after the sweep, where it failed
+on the 13 new registers, whose clock and reset are joined only in the clock step::
+
+    FAIL  the netlists differ: 13 registers, 0 new registers, 0 macro inputs and outputs
+
+After the clock step it passes::
+
+    [INFO FLW-0967] ECO 1: PASS  the netlists are equal at every register, macro input and output port (4756 points)
+
 Not checked
 -----------
 
-No trial reached the fill, so none was timed after routing or judged by sign-off.
+No trial reached the fill, so none was timed after routing or judged by sign-off as a whole. Trials 1 to 8 routed a
+netlist with the wrong cut points above.

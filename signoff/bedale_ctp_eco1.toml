@@ -18,10 +18,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "ECO 1 sweeps the gates of the old cones, which drive nothing once the changed registers take the new cones (listed by eco/eco1/eco.tcl in reports/eco1_removed.txt), and adds 13 registers (u_config.bcid_offset and u_config.bcid_unlock) as sinks of existing clock leaves"
 
-# Own targets of the ECO, from the synthesized cones: 298 cone cells, 13
-# registers and up to 31 inverters at cut points, with repair buffers, tie
-# cells and antenna diodes on top; 263 swept gates with their diodes; no start
-# cell moved; start cells resized only in place on touched nets.
+# Own targets of the ECO, from the synthesized cones: 325 cone cells, 13
+# registers and up to 32 inverters at cut points, with repair buffers, tie
+# cells and antenna diodes on top; about 300 swept gates with their diodes; no
+# start cell moved; start cells resized only in place on touched nets.
 [[goal]]
 figure = "cells_added"
 max = 800

@@ -17,6 +17,9 @@ SIGNOFF PASS for `ctp_partition` and for `bedale_ctp`, and every own check passe
 modes at ss and ff, the flat `clk_core` insertion at ss is 3.325 ns against 3.5 ns and the skew outside the scheduled
 groups 0.530 ns against 0.6 ns, the offset schedule and the hold-buffer area meet their targets, and every scan flop
 shifts through its chain. Release 1.0 (run r4, commit 2422f12) had missed the two clock targets.
+ECO 1, a programmable BCID for the orbit strobe's crossing and the content of release 1.2, is specified, reviewed and
+built as patches and a script on release 1.1's routed top, and its sign-off level `bedale_ctp_eco1` is configured. Its
+routed database is not finished, so release 1.2 is not declared (see *Release* and *Open work*).
 The table gives each target against the figure of the run that measured it (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run, commit | state |
@@ -75,7 +78,27 @@ Against release 1.0 (r4), release 1.1 (r7) moves the latest `clk_core` sink at s
 skew from 0.638 to 0.530 ns, the flat setup at ss from +1.431 to +1.615 ns, the worst flat hold at ff from +0.042 to
 +0.027 ns, and the top's cell area in sign-off from 178,631 to 176,731 um2.
 
+Release 1.2 is ECO 1 (*Bedale-CTP specification*, *BCID and orbit* and *ECO 1 on the routed top*): the register
+`BCID_OFFSET` at 0x0009, the BCID that the strobe's crossing gets, and `INFO` version 2. It changes only the top, as a
+functional ECO on release 1.1's final routed top, and it is not declared yet. The RTL and testbench changes are patches
+in `eco/eco1/` that make applies to a copy under `build/eco1/src`, so `rtl/`, `tb/` and the frozen scripts still build
+release 1.1. `eco/eco1/cones.py` proves with yosys which registers change (233 of the routed top's 2,384, and 13 new)
+and cuts their synthesized cones where a routed net already has the function (661 cells down to 325), and
+`eco/eco1/eco.tcl` puts them into the routed database and proves the result equal to the synthesis before it places
+anything. In trial 8 detailed routing of the touched nets, in the channel
+between the bunch-group block and the first partition, still had 1,176 violations after 67 rounds, and sign-off's
+equiv then showed that its netlist had 66 wrong registers, from five cut points that the proof had passed wrongly
+(*c1: trials of ECO 1 on release 1.1's routed top*). The proof is mended, but the routing is not, so the ECO's
+database, its sign-off and its own checks are open, each as a row of `signoff/pending`.
+
 ## Open work
+
+- ECO 1's routed database. The channel that holds the input stage's BCID registers has no spare tracks around the
+  routed top's wires: a global route of every net of the ECO's database overflowed 777 times, mostly there, against none
+  in the routed top. The new cones put 257 cells and 109 repair buffers there where the old ones had 170 cells. Replanning
+  every net across an overflowing square halved the first round's violations, but detailed routing then stalls near
+  1,200. The next attempt needs less new logic in that channel (the read ahead of the BCID and the bunch-group byte
+  are the largest cones) or a replanned channel with its untouched nets.
 
 - The partition's own timing views, which the top's flow and the top's sign-off read, carry no internal derate in their
   setup and hold values (the writer that the top's hand-off views now use is not applied to them, and both read one
@@ -112,18 +135,21 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: bench and mutants, the four-state check, both levels through placement, the early sign-off checks and the floorplan check |
+| `make ci` | the test command of CI: bench and mutants, the four-state check, both levels through placement, the early sign-off checks and the floorplan check, and the ECO level's lock, design, bench and mutant checks on its patched copy |
 | `make bench` | the twelve testbench runs on the RTL |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs `signoff` on each and then the own checks (a few hours) |
-| `make own-checks` | flat timing, clock insertion and offsets, read-data hold, hold-buffer area and scan shift, and the hand-off tables in `build/own/handoff.rst` |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, release 1.1's top and the ECO on it, runs `signoff` on `ctp_partition`, `bedale_ctp` and `bedale_ctp_eco1` and then the own checks on both tops (a few hours) |
+| `make own-checks` | flat timing, clock insertion and offsets, read-data hold, hold-buffer area and scan shift, and the hand-off tables in `build/own/handoff.rst`, then the same on the ECO's top in `build/own_eco1` |
 | `make views` | the hand-off views of the top: GDS, LEF with the pins' antenna areas, a late and an early Liberty view for each corner, netlist, SPEF and SDC |
 | `make views-check` | one port of each interface on the top's Liberty views at ss and ff against flat timing of the routed top; fails where a view is optimistic by more than 1 ps |
 | `make top-eco` | the three passes of the repair stage on the routed top (make signoff runs it); `ECO_TRIM_LATE=1` on `make -C flow/bedale_ctp eco` adds the late-tap trial of run r2, off by default |
+| `make eco1-src` | the RTL and testbench of ECO 1: copies `rtl/` and `tb/` to `build/eco1/src` and applies the patches of `eco/eco1/` |
+| `make eco1-function` | lock, design, bench and mutant checks of the ECO's level on that copy (CI runs it after `make eco1-src`) |
+| `make eco1` | the ECO's synthesis (flow variant `eco1`) and `make eco1-stage`: its cones into release 1.1's final routed top, routing, fill, final report and GDS |
 
 `PARTITIONS` (6 to 10, default 7) sets the number of partitions. `PARTITION_WORK` moves the partition's build folder
 (default `build/flow/ctp_partition`), and the top then reads the partition from there. Only `SIGNOFF PASS` from
 `signoff run` counts as signed off. The items that are not met are listed in `signoff/pending` with their figures (none
-in release 1.1).
+in release 1.1; ECO 1's rows until its database is built).
 
 ## Layout of the repository
 
@@ -135,5 +161,6 @@ in release 1.1).
 | `flow/` | ORFS configurations and Tcl hooks: `common/`, `ctp_partition/`, `bedale_ctp/` |
 | `scripts/` | own checks for what sign-off does not measure |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `eco/` | the ECOs on released databases: patches, cone extraction and ECO script |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
