@@ -73,9 +73,10 @@ address  name         access  fields
                               (bad value) and the register keeps its value.
 0x0008   CMD_PUSH     W       [13:0] payload. Queues the payload with the current CMD_TIME (queue full when 16
                               are queued). Reads 0.
-0x0009   BCID_OFFSET  R/W     [11:0] BCID of the crossing with the orbit strobe, reset 0. A value above 3563 is
-                              refused (bad value) and the register keeps its value. A write that is not refused
-                              unlocks the BCID. Added by ECO 1 (release 1.2); in release 1.1 it reads 0.
+0x0009   BCID_OFFSET  R/W     [11:0] BCID of the crossing with the orbit strobe, reset 0. A value above 3563 in
+                              bits 11:0 is refused (bad value) and the register keeps its value; bits 15:12 are
+                              ignored. A write that is not refused unlocks the BCID. Added by ECO 1 (release
+                              1.2); in release 1.1 it reads 0.
 =======  ===========  ======  ==================================================================================
 
 Bunch-group table

@@ -730,8 +730,9 @@ proc route {label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    utl::warn FLW 965 "ECO 1 $label: detailed routing stopped on [join $names {, }]; their wires are removed and routing runs again"
-    global_route -congestion_iterations 10 -allow_congestion -verbose
+    utl::warn FLW 965 "ECO 1 $label: detailed routing stopped on [join $names {, }], whose wires are removed before it runs again"
+    global_route -congestion_iterations 10 -allow_congestion -verbose \
+      -congestion_report_file $::reports/eco1_${label}_retry${attempt}_congestion.rpt
   }
   set count [llength [lsearch -all [split [exec cat $report] \n] "violation type:*"]]
   utl::info FLW 955 "ECO 1 $label: $count routing violations"
