@@ -88,11 +88,19 @@ and cuts their synthesized cones where a routed net already has the function (66
 anything. In trial 8 detailed routing of the touched nets, in the channel
 between the bunch-group block and the first partition, still had 1,176 violations after 67 rounds, and sign-off's
 equiv then showed that its netlist had 66 wrong registers, from five cut points that the proof had passed wrongly
-(*c1: trials of ECO 1 on release 1.1's routed top*). The proof is mended, but the routing is not, so the ECO's
+(*c1: trials of ECO 1 on release 1.1's routed top*). The ECO's bench passes on the patched RTL (twelve runs,
+13.05 s), with 29 of 30 and 19 of 20 mutants caught and 99.4% of lines and branches covered, and fails on release
+1.1's RTL (INFO version, and the orbit run's offsets). The proof is mended, but the routing is not, so the ECO's
 database, its sign-off and its own checks are open, each as a row of `signoff/pending`.
 
 ## Open work
 
+- ECO 1's testbench patch changes two lines of the frozen bench besides its additions: the timed pushes sent three
+  words from 0x0007, so their payload went to 0x0009 and every push queued payload 0 (a weakness of release 1.1's
+  bench, which never checked a nonzero command payload), and the core-reset run expects `INFO` version 2. The bench
+  checks register reads within a window of a few crossings, so the cycle at which STATUS bit 0 falls after a write
+  (W + 1) is not checked to the cycle, and its strobes at W - 2 to W + 1 rest on how `cfg_in_ready` paces a streamed
+  packet (a change there would stop those checks firing and fail the run, not pass it untested).
 - ECO 1's routed database. The channel that holds the input stage's BCID registers has no spare tracks around the
   routed top's wires: a global route of every net of the ECO's database overflowed 777 times, mostly there, against none
   in the routed top. The new cones put 257 cells and 109 repair buffers there where the old ones had 170 cells. Replanning
