@@ -136,6 +136,8 @@ eco1-stage:
 	  ECO1_MACRO_LIBERTY="$(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib" \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1
 	test -s $(ECO1_RESULTS)/6_1_fill.odb
+	python3 eco/eco1/frozen.py $(BUILD)/flow/bedale_ctp/reports/sky130hd/bedale_ctp/eco1/eco1_removed.txt \
+	  $(ECO1_RESULTS)/cones.json signoff/bedale_ctp_eco1.frozen.toml --compare
 	$(ECO1_ORFS) do-6_report do-gds
 
 # Hand-off views of the top from its final database: GDS, LEF with the pins'

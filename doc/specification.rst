@@ -758,6 +758,6 @@ Routing
 Sign-off
   ``bedale_ctp_eco1`` has the top's limits. Its ``[frozen]`` table compares the result with release 1.1's final
   routed top. The ports, pins, pin order, outline, placement and clock tree are kept, except the removed cells and
-  the new clock sinks, which are listed with their reasons. ``equiv`` compares the final netlist with the patched
+  the new clock sinks, which ``eco/eco1/frozen.py`` lists from the ECO's run. ``equiv`` compares the final netlist with the patched
   RTL's synthesis and ``rtl`` with the patched RTL. The ECO's own goals bound the cells added, removed, resized and
   moved and the nets rerouted. The project's own checks run on the ECO's database as well as on release 1.1's.

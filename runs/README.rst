@@ -273,14 +273,14 @@ each run is in the file named in the first column.
      - 0 (no slew pin, no antenna net)
      - 176,731 (top)
      - -
-   * - ``c1_eco1_trials.rst`` (trials 1 to 8)
+   * - ``c1_eco1_trials.rst`` (trials 1 to 9)
      - top, ECO 1 on r7's routed top
-     - f632c2e
-     - detailed routing of the touched nets, not converged; netlist with five wrong cut points (sign-off's equiv)
+     - f632c2e, a9fa364
+     - detailed routing of the touched nets, not converged; trials 1 to 8 with five wrong cut points (sign-off's equiv), trial 9 passing equiv, structure and frozen
      - -
      - -
      - -
-     - 718 after replanning (trial 8)
-     - 1,176 after 67 rounds (trial 8)
+     - 718 and 764 after replanning (trials 8, 9)
+     - 1,176 after 67 rounds (trial 8), about 1,000 after 29 (trial 9)
      - -
-     - 341 to 348 new, 263 to 268 removed
+     - 341 to 369 new, 263 to 298 removed

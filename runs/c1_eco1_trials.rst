@@ -80,6 +80,10 @@ Placement and routing
      - trial 7 with a retry after DRT-0206
      - 1,916, then 718
      - the same stop after four rounds, then the retry kept the partial routes and went from 2,353 to 1,176 violations in 63 more rounds (about 55 minutes), where it stalled; stopped
+   * - 9
+     - the proof mended (325 cone cells), the netlist proved before placement, commit a9fa364
+     - 1,888, then 764
+     - the same stop on net9352 after four rounds (7,227, 2,102, 1,873), then 1,891 to about 1,000 violations in 25 more rounds, where it stalled; stopped for the session's end
 
 Global routing counts the untouched wires against its resources(2,659,254 of 2,939,522 left), so the overflow above is
 where the touched nets meet the routed top. It lies in the 60 um channel between the bunch-group block and the first
@@ -129,8 +133,30 @@ After the clock step it passes::
 
     [INFO FLW-0967] ECO 1: PASS  the netlists are equal at every register, macro input and output port (4756 points)
 
+Sign-off on trial 9's netlist
+-----------------------------
+
+Sign-off's equiv, structure and frozen checks need only the netlist and the placement, so they were run alone on
+trial 9's global-route database (a configuration that differs from ``signoff/bedale_ctp_eco1.toml`` only in
+``files.odb``). equiv and structure passed every item of their own, and so did frozen once its table listed the 298
+swept cells and the 13 new registers; each then failed only on its pending row, under which nothing failed::
+
+    FAIL  frozen       7 of 8 items passed, 48 s
+            fail pending/*: nothing fails under the pending row bedale_ctp_eco1:frozen: remove the row
+            note: placement: frozen.except allows 298 changes
+            note: clock_tree: frozen.except allows 13 changes
+
+Without that table frozen had listed exactly those cells, and no filler, tap or other start cell::
+
+    fail placement: 298 changes: _3865_ (removed), _3866_ (removed), _3867_ (removed), ... and 293 more
+    fail clock_tree: 13 changes: u_config.bcid_offset[0]$_DFFE_PN0P_ (added), ... and 8 more
+
+``eco/eco1/frozen.py`` now writes the table (``signoff/bedale_ctp_eco1.frozen.toml``) from the ECO's list of swept
+cells and its new registers, and ``make eco1-stage`` fails when the committed table differs from the run. Given a
+list with one wrong name, the comparison failed as it should.
+
 Not checked
 -----------
 
-No trial reached the fill, so none was timed after routing or judged by sign-off as a whole. Trials 1 to 8 routed a
-netlist with the wrong cut points above.
+No trial reached the fill, so none was timed after routing or judged by sign-off as a whole, and no own check ran on
+an ECO database. Trials 1 to 8 routed a netlist with the wrong cut points above.

@@ -1,5 +1,8 @@
 # bedale_ctp_eco1: ECO 1 (the BCID offset) on release 1.1's final routed top
-include = ["signoff/bedale_ctp_eco1.limits.toml", "signoff/bedale_ctp_shared.toml"]
+# The [frozen] table compares the result with release 1.1's final routed top:
+# ports, pins, pin order, outline, placement and clock tree, except the swept
+# cells and the new registers. eco/eco1/frozen.py writes it from the ECO's run.
+include = ["signoff/bedale_ctp_eco1.limits.toml", "signoff/bedale_ctp_shared.toml", "signoff/bedale_ctp_eco1.frozen.toml"]
 design = "eco/eco1/design.json"
 patience = 4
 
@@ -8,15 +11,6 @@ patience = 4
 synth = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1/1_2_yosys.v"
 odb = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1/6_final.odb"
 gds = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1/6_final.gds"
-
-# The start is release 1.1's final routed top, rebuilt by make from the frozen
-# scripts. Only the cells of the old cones leave, and only the new registers
-# join the clock tree.
-[frozen]
-start = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 sweeps the gates of the old cones, which drive nothing once the changed registers take the new cones (listed by eco/eco1/eco.tcl in reports/eco1_removed.txt), and adds 13 registers (u_config.bcid_offset and u_config.bcid_unlock) as sinks of existing clock leaves"
 
 # Own targets of the ECO, from the synthesized cones: 325 cone cells, 13
 # registers and up to 32 inverters at cut points, with repair buffers, tie

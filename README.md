@@ -90,8 +90,9 @@ between the bunch-group block and the first partition, still had 1,176 violation
 equiv then showed that its netlist had 66 wrong registers, from five cut points that the proof had passed wrongly
 (*c1: trials of ECO 1 on release 1.1's routed top*). The ECO's bench passes on the patched RTL (twelve runs,
 13.05 s), with 29 of 30 and 19 of 20 mutants caught and 99.4% of lines and branches covered, and fails on release
-1.1's RTL (INFO version, and the orbit run's offsets). The proof is mended, but the routing is not, so the ECO's
-database, its sign-off and its own checks are open, each as a row of `signoff/pending`.
+1.1's RTL (INFO version, and the orbit run's offsets). The proof is mended, and on trial 9's netlist sign-off's equiv,
+structure and frozen checks pass, but the routing is not, so the ECO's database, its sign-off and its own checks are
+open, each as a row of `signoff/pending`.
 
 ## Open work
 
