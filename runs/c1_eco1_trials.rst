@@ -155,6 +155,19 @@ Without that table frozen had listed exactly those cells, and no filler, tap or 
 cells and its new registers, and ``make eco1-stage`` fails when the committed table differs from the run. Given a
 list with one wrong name, the comparison failed as it should.
 
+Other forms of the RTL patch
+----------------------------
+
+Two other forms of the patch, with the same function, were synthesized and cut against the routed top to see whether
+they leave less new logic in the channel. Neither was built into a database.
+
+* The read ahead and the BCID expected before a strobe kept in two more registers of the configuration unit, written
+  with the offset: 36 new registers and 383 cone cells (53 and 45 of them for the two registers), and the input
+  stage's own cones did not shrink (read_bcid 74 cells, s0_bcid 39).
+* Release 1.1's read-ahead register kept as it was, and the address corrected behind it after a strobe: 416 cone
+  cells, because synthesis had merged ``s0_bcid[0]`` with ``read_bcid[0]`` in the routed top, so the separate
+  ``s0_bcid[0]`` of this form changes every register that reads it.
+
 Not checked
 -----------
 
