@@ -124,20 +124,21 @@ eco1: eco1-synth
 
 # The ECO stage alone, on the synthesis that is there
 eco1-stage:
-	python3 eco/eco1/cones.py --start $(TOP_FINAL)/6_final.v --synth $(ECO1_RESULTS)/1_2_yosys.v \
+	python3 eco/eco1/delta.py --delta eco/eco1/delta.v --map eco/eco1/delta.json \
+	  --start $(TOP_FINAL)/6_final.v --synth $(ECO1_RESULTS)/1_2_yosys.v \
 	  --liberty $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  --macro-liberty $(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib \
-	  --out $(ECO1_RESULTS)/cones.json > $(ECO1_RESULTS)/cones.log
+	  --out $(ECO1_RESULTS)/delta.json > $(ECO1_RESULTS)/delta.log
 	cp $(TOP_FINAL)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	rm -f $(ECO1_RESULTS)/6_1_fill.odb
-	env ECO1_START=$(TOP_FINAL)/6_final.odb ECO1_CONES=$(ECO1_RESULTS)/cones.tcl \
+	env ECO1_START=$(TOP_FINAL)/6_final.odb ECO1_CONES=$(ECO1_RESULTS)/delta.tcl \
 	  ECO1_SDC=$(ROOT)/constraints/bedale_ctp.func.sdc ECO1_CONES_SCRIPT=$(ROOT)/eco/eco1/cones.py \
 	  ECO1_SYNTH=$(ECO1_RESULTS)/1_2_yosys.v ECO1_LIBERTY=$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  ECO1_MACRO_LIBERTY="$(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib" \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1
 	test -s $(ECO1_RESULTS)/6_1_fill.odb
 	python3 eco/eco1/frozen.py $(BUILD)/flow/bedale_ctp/reports/sky130hd/bedale_ctp/eco1/eco1_removed.txt \
-	  $(ECO1_RESULTS)/cones.json signoff/bedale_ctp_eco1.frozen.toml --compare
+	  $(ECO1_RESULTS)/delta.json signoff/bedale_ctp_eco1.frozen.toml --compare
 	$(ECO1_ORFS) do-6_report do-gds
 
 # Hand-off views of the top from its final database: GDS, LEF with the pins'

@@ -49,6 +49,7 @@ foreach net [$block getNets] {
   dict set start_signatures [$net getName] [net_pins $net]
 }
 
+set eco_takeovers {}
 source $::env(ECO1_CONES)
 utl::info FLW 942 "ECO 1: [llength $eco_cells] cone cells, [llength $eco_registers] new registers, [llength $eco_changed_pins] changed pins"
 
@@ -122,6 +123,15 @@ proc start_net {reference} {
       }
       return $net
     }
+    taken {
+      # A net of the start whose driver moved to a net of its own: the new
+      # logic drives it, and its wires and loads stay
+      set key "[lindex $reference 1]/[lindex $reference 2]"
+      if {![dict exists $::taken $key]} {
+        utl::error FLW 970 "ECO 1: $key is not a taken-over driver"
+      }
+      return [dict get $::taken $key]
+    }
     const {
       set tie [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__conb_1] "eco1_tie_$::tie_count"]
       set net [odb::dbNet_create $::block "eco1_tie_net_$::tie_count"]
@@ -134,8 +144,27 @@ proc start_net {reference} {
   utl::error FLW 945 "ECO 1: unknown reference $reference"
 }
 
-# Cone cells
+# Taken-over nets
+# Where the change corrects a net that feeds many registers through a buffer
+# tree (the staging data), the old driver moves to a new net, which the
+# correction reads, and the correction drives the old net, whose buffers,
+# loads and wires stay.
 set start [clock seconds]
+set taken [dict create]
+set taken_count 0
+foreach item $eco_takeovers {
+  lassign $item name pin
+  set iterm [[find_inst $name] findITerm $pin]
+  set net [$iterm getNet]
+  set fresh [odb::dbNet_create $block "eco1_old_$taken_count"]
+  incr taken_count
+  $iterm disconnect
+  $iterm connect $fresh
+  dict set taken "$name/$pin" $net
+}
+utl::info FLW 971 "ECO 1: $taken_count nets taken over"
+
+# Cone cells
 set new_insts {}
 set cell_index 0
 foreach cell $eco_cells {
@@ -283,6 +312,18 @@ foreach inst $new_insts {
     set others {}
     if {[$iterm isInputSignal]} {
       set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![dict exists $is_new [$driver getInst]]} {
+        # A net of the start can be joined anywhere along it: the pin of
+        # the net nearest to the cell counts, its driver at first
+        set taps [list [pin_xy $driver]]
+        foreach load [$net getITerms] {
+          if {$load ne $driver && ![dict exists $is_new [$load getInst]]} {
+            lappend taps [pin_xy $load]
+          }
+        }
+        lappend points [list tap $taps]
+        continue
+      }
       if {$driver ne "NULL"} {
         lappend others $driver
       }
@@ -315,6 +356,10 @@ foreach inst $new_insts {
     if {[lindex $point 0] eq "fixed"} {
       lappend xs [lindex $point 1]
       lappend ys [lindex $point 2]
+    } elseif {[lindex $point 0] eq "tap"} {
+      lassign [lindex $point 1 0] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
   if {![llength $xs]} {
@@ -333,6 +378,18 @@ proc settle {} {
       foreach point [dict get $::anchors $inst] {
         if {[lindex $point 0] eq "fixed"} {
           lassign [lrange $point 1 2] x y
+        } elseif {[lindex $point 0] eq "tap"} {
+          lassign [dict get $::positions $inst] px py
+          set best ""
+          foreach tap [lindex $point 1] {
+            lassign $tap tx ty
+            set distance [expr {abs($tx - $px) + abs($ty - $py)}]
+            if {$best eq "" || $distance < $best} {
+              set best $distance
+              set x $tx
+              set y $ty
+            }
+          }
         } else {
           lassign [dict get $::positions [lindex $point 1]] x y
         }
