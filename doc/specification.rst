@@ -683,18 +683,26 @@ ECO 1 brings the BCID offset (see *BCID and orbit*) into release 1.1's final rou
 flow. The frozen RTL, testbench and scripts stay as they are, and the changes to the RTL and the testbench are patches
 that the build applies to a copy. Only the top changes. The partition is the same block as in release 1.1.
 
-No tool computes the functional patch, so the ECO is built in four steps.
+No tool computes the functional patch. The ECO is a correction of the routed top's netlist, written by hand and
+proved by machine, in four steps.
 
-1. The patched RTL is synthesized by the frozen flow's synthesis, as the flow variant ``eco1``.
-2. ``eco/eco1/cones.py`` compares the two netlists register by register. Both are cut at their registers, ports and
-   macro pins, with ``scan_en`` and ``scan_mode`` held at 0, and yosys proves the next state of every register, every
-   macro input and every output port (the scan outputs aside) equal or not. Registers match by name.
-3. For each register whose next state changed, and for each new register, the script takes the fan-in cone of its
-   data and enable pins from the synthesized netlist. The cone stops at registers, ports and macros, and also at any
-   net that some net of the routed top is proved to equal. Such a cut point joins the routed top's net, so the ECO
-   copies only logic that is really new.
-4. ``eco/eco1/eco.tcl`` puts the cones into the routed database under new cell names, moves the changed registers'
-   data and enable pins onto them, and sweeps the gates of the old cones that then drive nothing.
+1. The patched RTL is synthesized by the frozen flow's synthesis, as the flow variant ``eco1``. That netlist is the
+   reference: sign-off's ``equiv`` compares the ECO's result with it.
+2. ``eco/eco1/delta.v`` gives each register whose next state changes its new next state as a function of its old
+   next state (the net on its D pin in the routed top), of other nets of the routed top and of the new registers.
+   ``eco/eco1/delta.json`` names the net or pin of the routed top that each of its ports is. The twelve staging
+   data nets are corrected at their root instead: their old driver moves to a new net that the correction reads,
+   and the correction drives the old net, whose buffer tree, loads and wires stay.
+3. ``eco/eco1/delta.py`` maps the module to cells with yosys, with the flow's Liberty view and without the
+   platform's excluded cells, and writes the lists that ``eco/eco1/eco.tcl`` reads.
+4. ``eco/eco1/eco.tcl`` puts the cells into the routed database under new names, moves the changed registers' D
+   pins and the taken-over nets onto them, removes the gates that then drive nothing, and proves the edited netlist
+   equal to the synthesized one before it places anything: ``eco/eco1/cones.py --check`` cuts both netlists at
+   their registers, ports and macro pins, with ``scan_en`` and ``scan_mode`` held at 0, and yosys proves the next
+   state of every register, every macro input and every output port (the scan outputs aside) equal, registers
+   matched by name. The proof compares every state of the registers, reachable or not, so the correction follows
+   the synthesized encoding of the receive state machine (one-hot), including the order in which the RTL's
+   if-chains test its states.
 
 The synthesized netlist has 2,397 registers, 13 more than the routed top.
 
@@ -715,27 +723,41 @@ new: ``u_config.bcid_offset[11:0]``,            13         the register and its 
 ``u_config.bcid_unlock``
 ==============================================  =========  ===============================================
 
-Up to registers and ports the cones hold 661 cells. Two kinds of proof then shrink them. The 192 enable pins of the
-staging registers already have their new function, so they keep their nets and only the data pins move. And of 347
-nets in the cones that random vectors matched to a net of the routed top, or to its inverse, yosys proved 314 equal.
-With those as cut points, 325 cells are copied, and 32 of the cut points join the routed top's net through an
-inverter. Each proof point has its own copy of its driving cell, because yosys' equiv_simple takes every other point
-as equal while it proves one. Before anything is placed, the edited netlist is proved equal to the synthesized one at
-every register, macro input and output port.
+The correction maps to 225 cells. It moves the D pins of the 41 changed registers outside the staging buffer, takes
+over the 12 staging data nets, reads 112 nets of the routed top, and leaves 4 gates of the old strobe check driving
+nothing. The corrections by register are:
+
+* ``s0_bcid``: the old next state, or the offset in a strobe's crossing (``bc_sampled`` and ``orbit_q``).
+* ``read_bcid``: the offset's read ahead (the offset plus two, across the wrap) in a strobe's crossing, else the
+  old next state.
+* the strobe check: ``count_next == BCID_OFFSET`` is ``s0_bcid == BCID_OFFSET - 1`` (12 bits) or, after the last
+  BCID, ``BCID_OFFSET == 0``; with the lock and the unlock pulse it gives ``bad_strobe_s0``, ``bcid_error`` and the
+  zero rule of ``bg_bits``, whose new next state reads the table's byte (the 4-to-1 multiplexer of the four banks)
+  of the routed top.
+* ``bcid_locked`` and ``locked_before``: the unlock pulse clears them, as in the patched RTL.
+* the configuration unit: the write and refusal of 0x0009, status 7 in ``refused``, ``refused_status`` and the
+  response header, and the staging data of a read of 0x0009 and of INFO.
+
+The first form of the ECO, kept in ``eco/eco1/cones.py`` and in the run record c1 (trials 1 to 9), copied the
+synthesized fan-in cones of the changed registers instead, cut where yosys proved a net equal to a net of the routed
+top: 325 cells and 233 moved register pins. None of its trials routed.
 
 Placement
   Each new cell starts at the mean of its drivers' pins (for its inputs) and its loads' pins (for its output), and
-  averaging over the new cells settles those that meet only each other. Detailed placement then legalizes the new
-  cells with every cell of the routed top locked. The cells of the staging and response cones land in the
-  configuration unit above the first partition, those of the BCID count in the channel between the bunch-group
-  block and the first partition, where the input stage's BCID registers sit, and those of the bunch-group byte
-  next to ``bg_bits`` between the two rows of table macros.
+  averaging over the new cells settles those that meet only each other. An input on a net of the routed top counts
+  at that net's pin nearest to the cell, since the net can be joined anywhere along it. Detailed placement then
+  legalizes the new cells, each with two free sites on either side, with every cell of the routed top locked. The
+  corrections of the staging data and of the response land in the configuration unit above the first partition,
+  those of the BCID registers in the head of the channel between the bunch-group block and the first partition,
+  where the input stage's BCID registers sit, and those of the bunch-group byte next to ``bg_bits`` between the two
+  rows of table macros.
 
 Clock and scan
   Each new register takes its clock, reset and scan enable from a register of the configuration unit whose clock and
   reset pins have exactly the new register's functions. A register on a gated leaf (``CMD_TIME``) therefore never
   qualifies. Of those leaves, the one whose buffer lies nearest to where the new register's logic puts it is chosen,
-  a leaf takes at most three new sinks, and the register is then pulled towards that buffer. The new sinks arrive
+  leaves whose buffer lies in a channel narrower than 70 um between macros last, a leaf takes at most three new
+  sinks, and the register is then pulled towards that buffer. The new sinks arrive
   with their neighbours, inside the repair stage's sink window and outside both scheduled groups. The new registers
   are scan flops of their own size and join the chain behind the nearest such register, in the order of a walk
   from it, which makes that chain 13 flops longer.
@@ -750,7 +772,8 @@ Repairs
   ``bcid_offset`` are short too, and their hold is repaired like the rest.
 
 Routing
-  The wires of every new or rewired net are removed, and global routing routes them around the untouched wires.
+  The wires of every new or rewired net, and of every net on a cell of the routed top that the repair resized, are
+  removed, and global routing routes them around the untouched wires.
   Where that overflows, which happens in the channel of the BCID registers, every net with pins across an
   overflowing 50 um square gives up its wires too and is planned again with the rest. Detailed routing, the antenna
   rounds and the fill follow, as in the repair stage.

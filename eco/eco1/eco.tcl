@@ -348,6 +348,7 @@ foreach inst $new_insts {
   }
   dict set anchors $inst $points
 }
+
 set positions [dict create]
 foreach inst $new_insts {
   set xs {}
@@ -416,6 +417,45 @@ proc position_distance {position inst} {
   lassign [$inst getLocation] xb yb
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
+
+# Narrow channels between macros (under 70 um, such as the 60 um channel
+# between the bunch-group block and the first partition) are the scarce
+# routing of the top, so a new register takes a leaf whose buffer is not in one
+# wherever a leaf is left.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc in_channel {x y} {
+  set left ""
+  set right ""
+  set below ""
+  set above ""
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+    if {$y >= $y0 && $y <= $y1} {
+      if {$x1 <= $x && ($left eq "" || $x - $x1 < $left)} { set left [expr {$x - $x1}] }
+      if {$x0 >= $x && ($right eq "" || $x0 - $x < $right)} { set right [expr {$x0 - $x}] }
+    }
+    if {$x >= $x0 && $x <= $x1} {
+      if {$y1 <= $y && ($below eq "" || $y - $y1 < $below)} { set below [expr {$y - $y1}] }
+      if {$y0 >= $y && ($above eq "" || $y0 - $y < $above)} { set above [expr {$y0 - $y}] }
+    }
+  }
+  if {$left ne "" && $right ne "" && $left + $right < 70000} {
+    return 1
+  }
+  if {$below ne "" && $above ne "" && $below + $above < 70000} {
+    return 1
+  }
+  return 0
+}
 set leaf_added [dict create]
 set chain_twins {}
 foreach entry $new_registers {
@@ -429,6 +469,10 @@ foreach entry $new_registers {
     }
     set buffer [[$leaf getFirstOutput] getInst]
     set leaf_distance [position_distance [dict get $positions $inst] $buffer]
+    lassign [$buffer getLocation] bx by
+    if {[in_channel $bx $by]} {
+      set leaf_distance [expr {$leaf_distance + 1000000}]
+    }
     if {$best eq "" || $leaf_distance < $best_distance} {
       set best $other
       set best_distance $leaf_distance
@@ -468,18 +512,31 @@ foreach inst $new_insts {
 }
 
 # Legalize only the new cells, with every start cell locked
+# The new cells keep two sites free on either side: packed side by side where
+# their logic pulls them, they left the first trial of the correction 1,219
+# routing violations after four rounds, almost all met1 and met2 shorts in
+# one 50 um square at the head of the channel
 proc legalize {} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   set locked {}
+  set padded {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $::start_masters [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+      dpl::set_padding_inst $inst 2 2
+      lappend padded $inst
     }
   }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
   }
 }
 legalize
@@ -656,17 +713,33 @@ foreach net [$block getNets] {
     dict set reroute $net 1
   }
 }
+# A start cell that moved or was resized has its pins elsewhere, so every
+# net on it goes too: the routed top's wire of an untouched net then ends
+# where the old pin was, and detailed routing stops on it (DRT-0206, trials 7
+# to 9 and the first trial of the correction)
+set resized_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_locations $name] && [dict get $start_locations $name] ne [$inst getLocation]} {
+  if {![dict exists $start_locations $name]} {
+    continue
+  }
+  set moved [expr {[dict get $start_locations $name] ne [$inst getLocation]}]
+  set resized [expr {[dict get $start_masters $name] ne [[$inst getMaster] getName]}]
+  if {$moved} {
     utl::warn FLW 953 "ECO 1: start cell $name moved"
+  }
+  if {$moved || $resized} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        if {![dict exists $reroute [$iterm getNet]]} {
+          incr resized_nets
+        }
         dict set reroute [$iterm getNet] 1
       }
     }
   }
 }
+utl::info FLW 973 "ECO 1: $resized_nets nets of moved or resized start cells routed again"
 set destroyed 0
 dict for {net flag} $reroute {
   if {[$net getWire] ne "NULL"} {

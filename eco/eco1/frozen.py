@@ -1,27 +1,27 @@
 #!/usr/bin/env python3
 """[frozen] table of ECO 1's sign-off level, from the ECO's list of swept cells
-and the new registers of its cones:
-  python3 eco/eco1/frozen.py REMOVED_LIST CONES_JSON OUT_TOML [--compare]
+and its new registers (delta.json of eco/eco1/delta.py):
+  python3 eco/eco1/frozen.py REMOVED_LIST DELTA_JSON OUT_TOML [--compare]
 With --compare it writes nothing and fails when OUT_TOML differs."""
 
 import json
 import sys
 
 
-def table(removed_path, cones_path):
+def table(removed_path, delta_path):
     removed = sorted(line.strip().replace("\\[", "[").replace("\\]", "]")
                      for line in open(removed_path) if line.strip())
-    registers = sorted(register["name"] for register in json.load(open(cones_path))["new_registers"])
-    if not removed or not registers:
-        raise SystemExit(f"FAIL  no removed cells ({len(removed)}) or no new registers ({len(registers)})")
+    registers = sorted(register["name"] for register in json.load(open(delta_path))["new_registers"])
+    if not registers:
+        raise SystemExit("FAIL  no new registers in the ECO's lists")
     lines = [
         "# Written by eco/eco1/frozen.py from the ECO's list of swept cells (reports/eco1_removed.txt) and the",
-        "# new registers of its cones (cones.json). Do not edit: make eco1-stage compares it with the ECO's run.",
+        "# new registers of its correction (delta.json). Do not edit: make eco1-stage compares it with the ECO's run.",
         "[frozen]",
         'start = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco/6_final.odb"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
-        f'reason = "ECO 1 sweeps the {len(removed)} cells of the old cones, which drive nothing once the changed '
-        f'registers take the new cones (with the repair buffers, hold buffers and antenna diodes on them), and adds '
+        f'reason = "ECO 1 removes the {len(removed)} cells that drive nothing once the changed registers take '
+        f'their corrected next state (the old strobe check, with any antenna diodes on its nets), and adds '
         f'{len(registers)} registers (u_config.bcid_offset and u_config.bcid_unlock) as sinks of existing clock '
         f'leaves of the configuration unit"',
         "except = [",
