@@ -669,7 +669,7 @@ foreach inst $kept_insts {
 # would overlap a neighbour, it gets its old size back.
 set row_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]
