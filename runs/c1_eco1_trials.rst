@@ -168,8 +168,98 @@ they leave less new logic in the channel. Neither was built into a database.
   cells, because synthesis had merged ``s0_bcid[0]`` with ``read_bcid[0]`` in the routed top, so the separate
   ``s0_bcid[0]`` of this form changes every register that reads it.
 
+The correction (trials 10 to 17)
+--------------------------------
+
+Trials 10 on replace the copied cones with a correction of the routed netlist (``eco/eco1/delta.v``, mapped by
+``eco/eco1/delta.py``; *Bedale-CTP specification*, *ECO 1 on the routed top*). The proof after the clock step is the
+same as in trial 9. Its first two runs failed it, which is how the correction's own faults showed::
+
+    FAIL  the netlists differ: 211 registers, 0 new registers, 0 macro inputs and outputs
+    FAIL  the netlists differ: 196 registers, 0 new registers, 0 macro inputs and outputs
+
+The first took ``rx_state[4]`` for RX_APPLY; synthesis had encoded the receive state one-hot in another order, and
+RX_APPLY is ``rx_state[1]``. The second missed that the staging data's if-chain tests RX_DATA before RX_READ, and
+that a refused offset sets ``refused`` only while it is clear (a header in the same cycle clears it first). The proof
+compares every state of the registers, so both mattered although neither state is reachable. With both mended::
+
+    [INFO FLW-0967] ECO 1: PASS  the netlists are equal at every register, macro input and output port (4756 points)
+
+The correction has 225 cells, moves 41 register pins, takes over the 12 staging data nets and leaves 4 gates of the
+old strobe check driving nothing. Each trial ran the whole ECO from release 1.1's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 40
+
+   * - trial
+     - change
+     - GRT overflow
+     - outcome
+   * - 10
+     - the correction; a new cell's input on a net of the routed top counts at that net's nearest pin (432 nets to
+       route, 68 repair buffers)
+     - 432, then 157
+     - 3,451, 1,499, 1,346, 959 violations in four rounds, then DRT-0206 on ``_2302_``, an untouched net; the retry
+       stalled at 1,926; stopped
+   * - 11
+     - new registers on clock leaves outside channels under 70 um between macros; logic that reads only the new
+       registers placed at its loads
+     - 346, then 120
+     - the same DRT-0206 on ``_2302_`` after four rounds (3,720, 1,919, 1,553, 1,152)
+   * - 12
+     - every net of a start cell that the repair resized is routed again (55 nets)
+     - 320, then 110
+     - no stop; 3,714, 1,512, 1,595, 1,219, 1,202, 1,077 violations in six rounds; stopped
+   * - 13
+     - new cells legalized with two free sites on either side
+     - 408, then 161
+     - 3,480, 1,323, 1,290, 913, 776, 745, 443, 431, 427, 299, 226 in eleven rounds; stopped for trial 15
+   * - 14
+     - logic that drives no pin of the routed top (172 cells) kept out of the narrow channels
+     - 1,741
+     - worse; stopped at global routing
+   * - 15
+     - trial 13 without the placement of trial 11's register-only logic at its loads (four threads)
+     - 183, then 13
+     - 2,666, 754, 611, 114, 50, 26, 26, 0 violations in eight rounds (507 s); 34 nets over an antenna rule, 0
+       after one antenna round (its detailed route 1,005 to 0); then the fill's placement check failed on three
+       start cells resized over tap cells
+   * - 16
+     - trial 15 on eight threads
+     - 183, then 13
+     - the same figures round by round as trial 15 as far as it ran (into the antenna round); stopped for trial 17
+   * - 17
+     - a resized start cell must also clear the tap cells (eight threads, commit 44eeb54)
+     - 183, then 13
+     - 2,615, 721, 625, 103, 25, 25, 0 violations in seven rounds (252 s); antenna rounds: 32 nets (1,068 to 0 in
+       nine rounds), 2 nets (47 to 0), then none; fill and placement check passed; 660 s in all
+
+Trial 10's stop came from the ECO itself. ``_2302_`` drives only ``_5544_``, the old next-state gate of
+``bg_bits[5]``, whose output the correction now reads. The repair resizes such gates in place where the new size
+fits (18 to 19 start cells in these trials), their pins then lie elsewhere, and an untouched net into one keeps a
+wire that ends where the old pin was::
+
+    Error: _2302_ 1 pin not visited #guides = 6
+    Error: checkConnectivity break, net _2302_
+    [ERROR DRT-0206] checkConnectivity error.
+
+That is also the likeliest cause of the same stop in trials 7 to 9 (``net9352``, between two placement buffers that the
+repair could resize). Trial 12 routes every net of a resized start cell again, and the stop did not come back.
+
+Trial 12's violations after four rounds were 980 shorts and 238 spacing violations, 712 of them on met1 and 457 on
+met2, and 1,163 of the 1,219 lay in two 50 um squares at the head of the channel (x 1,000 to 1,050 um, y 1,400 to
+1,500 um), where the new cells had been packed side by side among the routed top's cells. The free sites of trial 13
+spread them. In trial 11 the logic that reads only the new registers (the offset's read ahead, its decrement and its
+zero test, 45 cells) had been put at its loads, which are the corrections next to the BCID registers; trial 15 leaves
+it between the registers and the loads, out of the channel's head, and the overflow after replanning fell from 161 to
+13.
+
 Not checked
 -----------
 
-No trial reached the fill, so none was timed after routing or judged by sign-off as a whole, and no own check ran on
-an ECO database. Trials 1 to 8 routed a netlist with the wrong cut points above.
+Trial 17 is the first that finished. Its repair found 93 slew and 2 capacitance violations on the touched nets (the
+new cells are mapped at the smallest drive), resized 89 instances and put 66 buffers on 64 nets; 15 start cells took
+a larger size in place and 7 kept their old one. It rerouted 479 nets (48 of them on resized start cells) and
+replanned 443 more. None of trials 1 to 16 finished, so none of them was timed after routing or judged by sign-off.
+Trials 1 to 8 routed a netlist with the wrong cut points above.

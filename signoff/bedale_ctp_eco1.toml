@@ -6,16 +6,19 @@ include = ["signoff/bedale_ctp_eco1.limits.toml", "signoff/bedale_ctp_shared.tom
 design = "eco/eco1/design.json"
 patience = 4
 
-# The patched RTL's synthesis, whose cones the ECO put into the routed top
+# The patched RTL's synthesis, which the ECO's correction of the routed top is
+# proved equal to
 [files]
 synth = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1/1_2_yosys.v"
 odb = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1/6_final.odb"
 gds = "build/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1/6_final.gds"
 
-# Own targets of the ECO, from the synthesized cones: 325 cone cells, 13
-# registers and up to 32 inverters at cut points, with repair buffers, tie
-# cells and antenna diodes on top; about 300 swept gates with their diodes; no
-# start cell moved; start cells resized only in place on touched nets.
+# Own targets of the ECO, set for its first form, the synthesized cones (325
+# cone cells, 13 registers and up to 32 inverters at cut points, with repair
+# buffers, tie cells and antenna diodes on top; about 300 swept gates with
+# their diodes); no start cell moved; start cells resized only in place on
+# touched nets. The correction that replaced the cones (225 cells, 13
+# registers, 4 removed gates) is judged against the same bounds.
 [[goal]]
 figure = "cells_added"
 max = 800
