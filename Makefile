@@ -180,6 +180,10 @@ views:
 	cp constraints/bedale_ctp.func.sdc constraints/bedale_ctp.shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
+# The same hand-off views of ECO 1's top (release 1.2), in build/views_eco1
+views-eco1:
+	$(MAKE) views TOP_FINAL=$(ECO1_RESULTS) VIEWS=$(BUILD)/views_eco1
+
 # One port of each interface at ss and ff on the Liberty views of the built
 # views, against flat timing of their netlist and SPEF with the own checks'
 # partition

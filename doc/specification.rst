@@ -773,10 +773,18 @@ Repairs
 
 Routing
   The wires of every new or rewired net, and of every net on a cell of the routed top that the repair resized, are
-  removed, and global routing routes them around the untouched wires.
-  Where that overflows, which happens in the channel of the BCID registers, every net with pins across an
-  overflowing 50 um square gives up its wires too and is planned again with the rest. Detailed routing, the antenna
-  rounds and the fill follow, as in the repair stage.
+  removed, and global routing routes them around the untouched wires, with no reserve on met2 (the flow keeps 0.15
+  of it). It overflows in the head of the channel of the BCID registers, and detailed routing clears that. No
+  untouched net is taken off its wires: planning the nets across the overflowing squares again cleared the global
+  route, but sent those nets round the congestion with up to five times their old capacitance. Detailed routing and
+  the antenna rounds follow, as in the repair stage.
+
+Post-route repair
+  The routed database is extracted at ss and ff, and every net that the ECO routed is repaired again for slew and
+  capacitance with the first repair's margins; a cell of the routed top whose larger size does not fit in place keeps
+  its size and its net is buffered instead. The nets that change are routed again, the antenna rounds follow, and
+  then the fill. On the committed script's run (trial 24 of the record c1) 27 pins stay over the slew limit at ss,
+  which is why the level is not signed off.
 
 Sign-off
   ``bedale_ctp_eco1`` has the top's limits. Its ``[frozen]`` table compares the result with release 1.1's final

@@ -255,11 +255,77 @@ zero test, 45 cells) had been put at its loads, which are the corrections next t
 it between the registers and the loads, out of the channel's head, and the overflow after replanning fell from 161 to
 13.
 
+Sign-off on trial 17
+--------------------
+
+Trial 17's database went through the stock final report and GDS merge, and ``signoff run`` judged it (with the
+ECO level's pending rows still in place, so each check that passed failed only on its row). Every check passed but
+one::
+
+    OPEN  electrical   15 of 19 items passed, 314 s
+            fail slew/func/ss_100C_1v60: 62 pins over; worst ANTENNA_1715/DIODE 1.587 ns (at most 0.75),
+            u_config.u_time_gate.u_cell/SCE 1.587 ns (at most 0.75)
+
+equiv, rtl, gatesim, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, corners,
+parasitics, slack, clocks, sdc, constrained, exceptions and goals passed; lvs and levels failed only because the
+working build had no sign-off run of the partition when the run started, and record because the level has no row in
+``runs/signoff.csv``. Its figures: setup slack +0.969 ns (release 1.1: +1.667 ns in sign-off), hold slack +0.027 ns,
+cell area 179,970 um2, wire length 1,814,100 um, power 80.14 mW.
+
+The 62 pins lie on 13 nets, and each net's capacitance in the extraction had grown 1.5 to 5 times over release 1.1's
+(``net9026`` from 0.058 to 0.295 pF, the scan enable net ``net12655`` of the time gate and its neighbours from 0.067 to
+0.276 pF): nets that the ECO took off their wires and routed again through the channel's head, where global routing
+sent them round the congestion.
+
+Post-route repair (trials 18 to 24)
+-----------------------------------
+
+``eco.tcl`` then got a post-route repair: the routed database is extracted at ss and ff, every net that the ECO routed
+is repaired again for slew and capacitance (a start cell whose larger size does not fit in place keeps its size, and
+the repair runs again with it fixed, so that it buffers), the nets that change are routed again and the antenna
+rounds follow. The figures below are the ECO's own extraction, which matched sign-off's count of 62 pins on trial 17's
+database; a pin count is of pins over 0.75 ns at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 25 25
+
+   * - trial
+     - change
+     - before the post-route repair
+     - after it
+   * - 18, 19
+     - the post-route repair
+     - stopped: the resizer refused to start (EST-0104, the estimator's invalid nets of the first repair)
+     -
+   * - 20
+     - an estimate before the extraction settles them (commit of the post-route repair)
+     - 62 pins, setup +0.971 ns
+     - 57 pins: 11 of 19 resized start cells had no room
+   * - 21
+     - a start cell without room keeps its size and the repair buffers its net
+     - 62 pins, setup +0.971 ns
+     - 49 pins, setup -0.056 ns; the 33 nets routed again took new detours
+   * - 22
+     - no replanning of untouched nets
+     - 40 pins, setup -0.045 ns (64 rounds of detailed routing to 0)
+     - 17 pins, setup +0.014 ns
+   * - 23
+     - replanning only nets within one 50 um square of an overflowing one (270 nets)
+     - 23 pins, setup -0.599 ns
+     - 25 pins, setup +0.462 ns
+   * - 24
+     - no replanning, and met2's global-route reserve at 0 in place of 0.15 (global route overflow 75 against
+       183; the committed script)
+     - 29 pins, setup +0.178 ns (nine rounds of detailed routing to 0)
+     - 27 pins, setup +0.064 ns
+
+Every trial from 20 on routed to 0 violations and passed its antenna rounds. None met the slew limit: each reroute of
+the touched nets through the channel's head sends some of them round it, and a repair that changes nets there routes
+them again with the same risk.
+
 Not checked
 -----------
 
-Trial 17 is the first that finished. Its repair found 93 slew and 2 capacitance violations on the touched nets (the
-new cells are mapped at the smallest drive), resized 89 instances and put 66 buffers on 64 nets; 15 start cells took
-a larger size in place and 7 kept their old one. It rerouted 479 nets (48 of them on resized start cells) and
-replanned 443 more. None of trials 1 to 16 finished, so none of them was timed after routing or judged by sign-off.
-Trials 1 to 8 routed a netlist with the wrong cut points above.
+Only trial 17 was judged by sign-off as a whole; trials 20 to 24 were measured by the ECO's own extraction and
+``report_check_types``. Trials 1 to 8 routed a netlist with the wrong cut points above.

@@ -516,12 +516,15 @@ foreach inst $new_insts {
 # their logic pulls them, they left the first trial of the correction 1,219
 # routing violations after four rounds, almost all met1 and met2 shorts in
 # one 50 um square at the head of the channel
-proc legalize {} {
+proc legalize {{masters ""}} {
+  if {$masters eq ""} {
+    set masters $::start_masters
+  }
   source $::env(PRE_GLOBAL_ROUTE_TCL)
   set locked {}
   set padded {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_masters [$inst getName]]} {
+    if {[dict exists $masters [$inst getName]]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -667,37 +670,42 @@ foreach inst $kept_insts {
 
 # A start cell that the repair resized stays where it is. Where the new size
 # would overlap a neighbour, it gets its old size back.
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
+proc keep_in_place {masters} {
+  set row_cells [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-  set box [$inst getBBox]
-  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set resized 0
-set reverted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_masters $name] || [dict get $start_masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set overlap 0
-  foreach entry [dict get $row_cells [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$other ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
-      set overlap 1
-      break
+  set ::resized 0
+  set ::reverted 0
+  set ::reverted_cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set overlap 0
+    foreach entry [dict get $row_cells [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      $inst swapMaster [$::db findMaster [dict get $masters $name]]
+      incr ::reverted
+      lappend ::reverted_cells $inst
+    } else {
+      incr ::resized
     }
   }
-  if {$overlap} {
-    $inst swapMaster [$db findMaster [dict get $start_masters $name]]
-    incr reverted
-  } else {
-    incr resized
-  }
 }
+keep_in_place $start_masters
 utl::info FLW 959 "ECO 1: $resized start cells resized in place, $reverted given their old size back where the new one did not fit"
 step_done repair $start
 report_checks -path_delay min -group_path_count 10 -format end > $reports/eco1_hold_estimated.rpt
@@ -750,69 +758,20 @@ dict for {net flag} $reroute {
 utl::info FLW 954 "ECO 1: [dict size $reroute] nets to route, $destroyed wires removed"
 # Global routing takes the wires of the untouched nets off its resources and
 # routes the nets that have none
+# met2 keeps no global-route reserve here: the flow keeps 0.15 of it for pin
+# access, which in the channel's head left the touched nets 183 overflowing
+# gcells to route round, against 75 without it (trials 22 and 24)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_global_routing_layer_adjustment met2 0
 global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $reports/eco1_congestion.rpt
 step_done global_route $start
 
-# Overflowing regions are planned again as a whole
-# The touched nets crowd the channel between the bunch-group block and the
-# first partition, where the input stage's BCID registers sit. Around the
-# untouched wires there, the first trials' global routes overflowed about
-# 2,100 times, and detailed routing still had 3,500 violations after five
-# rounds. Every signal net with pins on both sides of an overflowing 50 um
-# square, or inside it, gives up its wires too, and global routing then
-# plans all of them together. In a trial that halved the overflow and the
-# violations of detailed routing's first round.
-set start [clock seconds]
-proc overflow_bins {file} {
-  set bins [dict create]
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  foreach {match x y} [regexp -all -inline {overflow:\d+\s+bbox = \(([\d.]+), ([\d.]+)\)} $text] {
-    dict set bins "[expr {int($x / 50)}],[expr {int($y / 50)}]" 1
-  }
-  return $bins
-}
-set hot [overflow_bins $reports/eco1_congestion.rpt]
-set replanned 0
-if {[dict size $hot]} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs [expr {int($x / 50000)}]
-      lappend ys [expr {int($y / 50000)}]
-    }
-    if {[llength $xs] < 2} {
-      continue
-    }
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    set meets 0
-    dict for {key flag} $hot {
-      lassign [split $key ,] bx by
-      if {$bx >= $x0 && $bx <= $x1 && $by >= $y0 && $by <= $y1} {
-        set meets 1
-        break
-      }
-    }
-    if {$meets} {
-      odb::dbWire_destroy [$net getWire]
-      dict set reroute $net 1
-      incr replanned
-    }
-  }
-  utl::info FLW 963 "ECO 1: [dict size $hot] overflowing 50 um squares, $replanned more nets planned again"
-  global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $reports/eco1_congestion_replanned.rpt
-  step_done global_route_replanned $start
-}
+# No net of the routed top is taken off its wires beyond the touched ones.
+# Replanning every net across an overflowing square (trials 6r to 21) left
+# global routing almost no overflow, but it routed those nets again round the
+# congestion, with up to five times their old capacitance, and 62 pins of
+# trial 17 broke the slew limit; detailed routing clears the overflow that is
+# left without that (trials 22 and 24).
 write_db $::env(RESULTS_DIR)/6_0_eco1_grt.odb
 if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "global_route"} {
   exit
@@ -881,6 +840,177 @@ for {set round 1} {$round <= 3} {incr round} {
   route antenna_route$round
 }
 write_db $::env(RESULTS_DIR)/6_0_eco1_routed.odb
+
+# Post-route repair on extracted parasitics
+# Trial 17 met every limit of sign-off but the slew limit: 62 pins at ss over
+# 0.75 ns, on 13 nets that the ECO had routed again. Most were nets of the
+# routed top that the replanning took off their wires, whose new routes had
+# 1.5 to 5 times their old capacitance in the extraction, and one was the scan
+# enable net that the new registers joined. The placement estimates of the
+# first repair do not see such detours. So every net that this ECO routed is
+# repaired once more on extracted parasitics, at ss and ff, with the
+# margins of the first repair; the nets that this repair changes are routed
+# again, and the antenna rounds follow.
+proc read_extracted {label} {
+  # The estimator keeps the nets that changed since the first repair as
+  # invalid, and the resizer refuses to start on them (EST-0104): one more
+  # placement estimate settles them before the extraction replaces it
+  estimate_parasitics -placement
+  set rules_dir [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
+  foreach {scene rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $rules_dir rules.openrcx.sky130A.$rules.calibre]
+    set spef $::env(RESULTS_DIR)/eco1_${label}_$scene.spef
+    write_spef $spef
+    read_spef -corner $scene $spef
+  }
+  # The resizer then works on the extraction, and estimates from the
+  # placement only the nets that it changes
+  est::set_parasitics_src placement
+}
+proc count_slew {label} {
+  set total 0
+  foreach scene [sta::scenes] {
+    set file $::reports/eco1_${label}_${scene}_drv.rpt
+    report_check_types -max_slew -max_capacitance -violators -scenes $scene -digits 3 > $file
+    set count [llength [lsearch -all [split [exec cat $file] \n] "*VIOLATED*"]]
+    utl::info FLW 975 [format "ECO 1 %s %s: %d slew and capacitance violators, setup %.3f ns, hold %.3f ns" \
+      $label $scene $count [sta::worst_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
+    incr total $count
+  }
+  return $total
+}
+set start [clock seconds]
+read_extracted post
+set violators [count_slew before_post_repair]
+step_done extraction $start
+if {$violators} {
+  set start [clock seconds]
+  set post_masters [dict create]
+  set post_locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set post_masters [$inst getName] [[$inst getMaster] getName]
+    dict set post_locations [$inst getName] [$inst getLocation]
+  }
+  set post_signatures [dict create]
+  foreach net [$block getNets] {
+    dict set post_signatures [$net getName] [net_pins $net]
+  }
+  # Only the nets that this ECO routed may change, and only the cells on them
+  set kept {}
+  foreach net [$block getNets] {
+    if {![dict exists $reroute $net] && ![$net isDoNotTouch] && ![$net isSpecial]
+        && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  set kept_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![dict exists $start_masters [$inst getName]]} {
+      continue
+    }
+    set touched 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      $inst setDoNotTouch 1
+      lappend kept_insts $inst
+    }
+  }
+  repair_design {*}$margins -match_cell_footprint -verbose
+  # A start cell whose larger size does not fit in place keeps its size, and
+  # the repair runs again with it fixed, so that it buffers that net instead
+  # (trial 18 gave 11 of 19 resized cells their old size back and so left
+  # their nets over the limit)
+  for {set round 1} {$round <= 3} {incr round} {
+    keep_in_place $post_masters
+    if {!$::reverted} {
+      break
+    }
+    foreach inst $::reverted_cells {
+      $inst setDoNotTouch 1
+      lappend kept_insts $inst
+    }
+    utl::info FLW 978 "ECO 1 post-route repair: $::reverted start cells kept their size, repair again ($round)"
+    repair_design {*}$margins -match_cell_footprint -verbose
+  }
+  # The buffers that it adds drive nets without parasitics (EST-0027), so a
+  # second pass on placement estimates sizes them, on the nets that the first
+  # pass made or changed only
+  set second {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isDoNotTouch] && [dict exists $post_signatures $name] && [dict get $post_signatures $name] eq [net_pins $net]
+        && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend second $net
+    }
+  }
+  estimate_parasitics -placement
+  repair_design {*}$margins -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+  foreach net [concat $kept $second] {
+    $net setDoNotTouch 0
+  }
+  foreach inst $kept_insts {
+    $inst setDoNotTouch 0
+  }
+  keep_in_place $post_masters
+  utl::info FLW 976 "ECO 1 post-route repair: $resized start cells resized in place, $reverted given their old size back"
+  legalize $post_masters
+  set again [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $post_signatures $name] || [dict get $post_signatures $name] ne [net_pins $net]} {
+      dict set again $net 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $post_masters $name]} {
+      continue
+    }
+    if {[dict get $post_locations $name] ne [$inst getLocation]} {
+      utl::warn FLW 953 "ECO 1: start cell $name moved"
+    }
+    if {[dict get $post_locations $name] ne [$inst getLocation] || [dict get $post_masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+          dict set again [$iterm getNet] 1
+        }
+      }
+    }
+  }
+  dict for {net flag} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute $net 1
+  }
+  utl::info FLW 977 "ECO 1 post-route repair: [dict size $again] nets to route again"
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $reports/eco1_congestion_post.rpt
+  step_done post_route_repair $start
+  route post_route
+  for {set round 1} {$round <= 3} {incr round} {
+    set count [check_antennas -report_file $reports/eco1_antennas_post_$round.log]
+    utl::info FLW 956 "ECO 1 post-route antenna round $round: $count nets over an antenna rule"
+    if {$count == 0} {
+      break
+    }
+    repair_antennas -allow_congestion
+    route post_antenna_route$round
+  }
+  read_extracted final
+  count_slew after_post_repair
+  write_db $::env(RESULTS_DIR)/6_0_eco1_repaired.odb
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

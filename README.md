@@ -18,8 +18,9 @@ modes at ss and ff, the flat `clk_core` insertion at ss is 3.325 ns against 3.5 
 groups 0.530 ns against 0.6 ns, the offset schedule and the hold-buffer area meet their targets, and every scan flop
 shifts through its chain. Release 1.0 (run r4, commit 2422f12) had missed the two clock targets.
 ECO 1, a programmable BCID for the orbit strobe's crossing and the content of release 1.2, is specified, reviewed and
-built as patches and a script on release 1.1's routed top, and its sign-off level `bedale_ctp_eco1` is configured. Its
-routed database is not finished, so release 1.2 is not declared (see *Release* and *Open work*).
+built as patches and a script on release 1.1's routed top, and its database routes with no violation and passes
+every sign-off check but the slew limit at ss on some of the nets that it routes again (27 pins in the committed
+script's run), so release 1.2 is not declared (see *Release* and *Open work*).
 The table gives each target against the figure of the run that measured it (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run, commit | state |
@@ -82,17 +83,23 @@ Release 1.2 is ECO 1 (*Bedale-CTP specification*, *BCID and orbit* and *ECO 1 on
 `BCID_OFFSET` at 0x0009, the BCID that the strobe's crossing gets, and `INFO` version 2. It changes only the top, as a
 functional ECO on release 1.1's final routed top, and it is not declared yet. The RTL and testbench changes are patches
 in `eco/eco1/` that make applies to a copy under `build/eco1/src`, so `rtl/`, `tb/` and the frozen scripts still build
-release 1.1. `eco/eco1/cones.py` proves with yosys which registers change (233 of the routed top's 2,384, and 13 new)
-and cuts their synthesized cones where a routed net already has the function (661 cells down to 325), and
-`eco/eco1/eco.tcl` puts them into the routed database and proves the result equal to the synthesis before it places
-anything. In trial 8 detailed routing of the touched nets, in the channel
-between the bunch-group block and the first partition, still had 1,176 violations after 67 rounds, and sign-off's
-equiv then showed that its netlist had 66 wrong registers, from five cut points that the proof had passed wrongly
-(*c1: trials of ECO 1 on release 1.1's routed top*). The ECO's bench passes on the patched RTL (twelve runs,
-13.05 s), with 29 of 30 and 19 of 20 mutants caught and 99.4% of lines and branches covered, and fails on release
-1.1's RTL (INFO version, and the orbit run's offsets). The proof is mended, and on trial 9's netlist sign-off's equiv,
-structure and frozen checks pass, but the routing is not, so the ECO's database, its sign-off and its own checks are
-open, each as a row of `signoff/pending`.
+release 1.1. The ECO's bench passes on the patched RTL (twelve runs, 13.05 s), with 29 of 30 and 19 of 20 mutants
+caught and 99.4% of lines and branches covered, and fails on release 1.1's RTL (INFO version, and the orbit run's
+offsets).
+
+The ECO is a correction of the routed netlist (`eco/eco1/delta.v`, mapped to 225 cells by `eco/eco1/delta.py`): each
+of the 41 changed registers outside the staging buffer takes its new next state from its old one, the 12 staging data
+nets are taken over at their root so that the 192 staging registers keep their pins, and 13 registers are new.
+`eco/eco1/eco.tcl` puts it into the routed database and proves the edited netlist equal to the patched RTL's
+synthesis at all 4,756 registers, macro inputs and output ports (yosys) before it places anything. Its first form,
+the synthesized cones cut at proved cut points (325 cells, 233 moved register pins), never routed (trials 1 to 9 of
+*c1: trials of ECO 1 on release 1.1's routed top*). The correction routes: trial 17 went to 0 routing violations in
+seven rounds, and sign-off on its database passed every check (equiv, frozen, drc, antenna, slack, ir, goals and the
+rest) but the slew limit, 62 pins at ss over 0.75 ns on nets that the ECO had routed again round the congested
+channel between the bunch-group block and the first partition. A post-route repair on extracted parasitics and
+three routing variants (trials 20 to 24) brought that to between 17 and 57 pins, never to 0. The committed script is
+trial 24's, and its sign-off figures are in the record c1. The ECO's database, its views (`make views-eco1`) and its
+own checks are built, but the level is not signed off, and `signoff/pending` says why.
 
 ## Open work
 
@@ -102,12 +109,15 @@ open, each as a row of `signoff/pending`.
   checks register reads within a window of a few crossings, so the cycle at which STATUS bit 0 falls after a write
   (W + 1) is not checked to the cycle, and its strobes at W - 2 to W + 1 rest on how `cfg_in_ready` paces a streamed
   packet (a change there would stop those checks firing and fail the run, not pass it untested).
-- ECO 1's routed database. The channel that holds the input stage's BCID registers has no spare tracks around the
-  routed top's wires: a global route of every net of the ECO's database overflowed 777 times, mostly there, against none
-  in the routed top. The new cones put 257 cells and 109 repair buffers there where the old ones had 170 cells. Replanning
-  every net across an overflowing square halved the first round's violations, but detailed routing then stalls near
-  1,200. The next attempt needs less new logic in that channel (the read ahead of the BCID and the bunch-group byte
-  are the largest cones) or a replanned channel with its untouched nets.
+- ECO 1's slew limit. The touched nets cross the head of the channel between the bunch-group block and the first
+  partition, which the routed top already fills, and global routing sends some of them round it: trial 17's 62 pins
+  over 0.75 ns at ss lay on 13 nets whose capacitance had grown 1.5 to 5 times. The ECO's post-route repair buffers or
+  resizes them and routes them again, and each reroute through the channel's head takes new detours (17 to 57 pins
+  left in trials 20 to 24). What is left to try: routing the touched nets with the untouched ones held as they are
+  (the DEF-splice route of *signoff help closing*), tapping the long nets that the correction reads near their
+  existing wires instead of routing them again whole, and bounding each rerouted net's detour before detailed
+  routing.
+- The release run of release 1.2 (a clean `make signoff` with the ECO, `--record` and `--release`) waits for that.
 
 - The partition's own timing views, which the top's flow and the top's sign-off read, carry no internal derate in their
   setup and hold values (the writer that the top's hand-off views now use is not applied to them, and both read one
@@ -153,12 +163,13 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 | `make top-eco` | the three passes of the repair stage on the routed top (make signoff runs it); `ECO_TRIM_LATE=1` on `make -C flow/bedale_ctp eco` adds the late-tap trial of run r2, off by default |
 | `make eco1-src` | the RTL and testbench of ECO 1: copies `rtl/` and `tb/` to `build/eco1/src` and applies the patches of `eco/eco1/` |
 | `make eco1-function` | lock, design, bench and mutant checks of the ECO's level on that copy (CI runs it after `make eco1-src`) |
-| `make eco1` | the ECO's synthesis (flow variant `eco1`) and `make eco1-stage`: its cones into release 1.1's final routed top, routing, fill, final report and GDS |
+| `make eco1` | the ECO's synthesis (flow variant `eco1`) and `make eco1-stage`: the correction mapped by `eco/eco1/delta.py` into release 1.1's final routed top, the netlist proof, placement, routing, post-route repair, fill, final report and GDS |
+| `make views-eco1` | the hand-off views of the ECO's top, as `make views` builds them for release 1.1's, in `build/views_eco1` |
 
 `PARTITIONS` (6 to 10, default 7) sets the number of partitions. `PARTITION_WORK` moves the partition's build folder
 (default `build/flow/ctp_partition`), and the top then reads the partition from there. Only `SIGNOFF PASS` from
 `signoff run` counts as signed off. The items that are not met are listed in `signoff/pending` with their figures (none
-in release 1.1; ECO 1's rows until its database is built).
+in release 1.1; ECO 1's slew limit, its record row and its own checks now).
 
 ## Layout of the repository
 
@@ -170,6 +181,6 @@ in release 1.1; ECO 1's rows until its database is built).
 | `flow/` | ORFS configurations and Tcl hooks: `common/`, `ctp_partition/`, `bedale_ctp/` |
 | `scripts/` | own checks for what sign-off does not measure |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `eco/` | the ECOs on released databases: patches, cone extraction and ECO script |
+| `eco/` | the ECOs on released databases: patches, the correction (`delta.v`, `delta.json`) and its mapping (`delta.py`), the netlist proof and the first form's cone extraction (`cones.py`), the ECO script and the frozen table's writer |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
