@@ -133,6 +133,7 @@ eco1-stage:
 	rm -f $(ECO1_RESULTS)/6_1_fill.odb
 	env ECO1_START=$(TOP_FINAL)/6_final.odb ECO1_CONES=$(ECO1_RESULTS)/delta.tcl \
 	  ECO1_SDC=$(ROOT)/constraints/bedale_ctp.func.sdc ECO1_CONES_SCRIPT=$(ROOT)/eco/eco1/cones.py \
+	  ECO1_EXTRACT_SCRIPT=$(ROOT)/scripts/extract.tcl \
 	  ECO1_SYNTH=$(ECO1_RESULTS)/1_2_yosys.v ECO1_LIBERTY=$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	  ECO1_MACRO_LIBERTY="$(SRAM_LIBS) $(PARTITION_RESULTS)/ctp_partition_typ.lib" \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco1/eco.tcl RUN_LOG_NAME_STEM=6_0_eco1

@@ -324,6 +324,33 @@ Every trial from 20 on routed to 0 violations and passed its antenna rounds. Non
 the touched nets through the channel's head sends some of them round it, and a repair that changes nets there routes
 them again with the same risk.
 
+Sign-off on trial 24
+--------------------
+
+Trial 24's database went through the final report and GDS merge, and ``signoff run`` judged it with the pending rows
+of the commit that carries its script (electrical, record). equiv, rtl, gatesim, structure, crossings, frozen,
+placement, macros, grid, antenna, power, ir, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions,
+mutants and bench passed. Two failed::
+
+    OPEN  electrical   15 of 19 items passed, 289 s
+            fail slew/func/ss_100C_1v60: 27 pins over; worst eco1_cell_175/B 1.564 ns (at most 0.75),
+            load_slew13850/X 1.352 ns (at most 0.75)
+    FAIL  routing      5 of 8 items passed, 462 s
+            fail rules/Min_Area/met3: 393 in .../routing/violations.txt: _1080_ at 1047.523 1562.300 um, ...
+            fail rules/NS_Metal/met1: 3 ...
+            fail rules/NS_Metal/met2: 3 ...
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The routing failure came from the post-route repair itself: it extracted the parasitics in the ECO's own session,
+which drops the router's min-area patches from every wire (trial 17, without that repair, passed the routing check).
+The script now extracts a copy of the database in an OpenROAD of its own (``scripts/extract.tcl``, the own checks'
+extraction) and reads its SPEF.
+
+Trial 25 added a repair on the global route's parasitics before detailed routing (15 slew and 2 capacitance
+violations found, 16 buffers, 13 cells resized); its detailed routing converged more slowly (43 violations after six
+rounds, against 5 for trial 24) and it was stopped for trial 26, the committed script with the extraction in a
+session of its own.
+
 Not checked
 -----------
 

@@ -856,14 +856,17 @@ proc read_extracted {label} {
   # invalid, and the resizer refuses to start on them (EST-0104): one more
   # placement estimate settles them before the extraction replaces it
   estimate_parasitics -placement
-  set rules_dir [file join $::env(PDK_ROOT) sky130A libs.tech openlane]
-  foreach {scene rules} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $rules_dir rules.openrcx.sky130A.$rules.calibre]
-    set spef $::env(RESULTS_DIR)/eco1_${label}_$scene.spef
-    write_spef $spef
-    read_spef -corner $scene $spef
-  }
+  # extract_parasitics drops the router's min-area patches from the wires it
+  # reads (trial 24's database then failed sign-off's routing check with 393
+  # met3 min-area violations), so the extraction runs on a copy of the
+  # database in an OpenROAD of its own, the one that the own checks use
+  set copy $::env(RESULTS_DIR)/eco1_${label}_extract.odb
+  write_db $copy
+  exec env EXTRACT_DB=$copy EXTRACT_OUT=$::env(RESULTS_DIR)/eco1_${label}_extract \
+    openroad -no_init -threads 1 -exit $::env(ECO1_EXTRACT_SCRIPT) >@ stdout 2>@ stderr
+  file delete $copy
+  read_spef -corner slow $::env(RESULTS_DIR)/eco1_${label}_extract/ss_100C_1v60.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/eco1_${label}_extract/ff_n40C_1v95.spef
   # The resizer then works on the extraction, and estimates from the
   # placement only the nets that it changes
   est::set_parasitics_src placement
