@@ -181,6 +181,14 @@ views:
 	cp constraints/bedale_ctp.func.sdc constraints/bedale_ctp.shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
+# Pictures of ECO 1's top: the routed top from its GDS (cells, met1 to met4),
+# and its new cells in the head of the channel of the BCID registers
+eco1-pictures:
+	$(PYTHON_EXE) -c "import runpy; runpy.run_path('$(ROOT)/flow/bedale_ctp/picture_gds.py', \
+	  init_globals={'gds': '$(ECO1_RESULTS)/6_final.gds', 'image': '$(BUILD)/eco1_routed.png', 'width': '2400', 'height': '1600'})"
+	PICTURE_DB=$(ECO1_RESULTS)/6_final.odb PICTURE_START=$(TOP_FINAL)/6_final.odb PICTURE_IMAGE=$(BUILD)/eco1_channel.png \
+	  openroad -no_init -exit eco/eco1/picture.tcl
+
 # The same hand-off views of ECO 1's top (release 1.2), in build/views_eco1
 views-eco1:
 	$(MAKE) views TOP_FINAL=$(ECO1_RESULTS) VIEWS=$(BUILD)/views_eco1

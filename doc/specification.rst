@@ -783,8 +783,9 @@ Post-route repair
   The routed database is extracted at ss and ff, and every net that the ECO routed is repaired again for slew and
   capacitance with the first repair's margins; a cell of the routed top whose larger size does not fit in place keeps
   its size and its net is buffered instead. The nets that change are routed again, the antenna rounds follow, and
-  then the fill. On the committed script's run (trial 24 of the record c1) 27 pins stay over the slew limit at ss,
-  which is why the level is not signed off.
+  then the fill. The extraction runs on a copy of the database in an OpenROAD of its own, because
+  ``extract_parasitics`` drops the router's min-area patches from the wires that it reads. On the committed script's
+  run (trial 26 of the record c1) 27 pins stay over the slew limit at ss, which is why the level is not signed off.
 
 Sign-off
   ``bedale_ctp_eco1`` has the top's limits. Its ``[frozen]`` table compares the result with release 1.1's final

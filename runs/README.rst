@@ -286,12 +286,12 @@ each run is in the file named in the first column.
      - 341 to 369 new, 263 to 298 removed
    * - ``c1_eco1_trials.rst`` (trials 10 to 26, the correction)
      - top, ECO 1 on r7's routed top
-     - e53aaa1 to the commit after cc8db94
-     - routed to 0 violations, not signed off: sign-off on trial 17 (44eeb54) passed every check but electrical (62 pins over 0.75 ns at ss); trial 24 (cc8db94) electrical (27 pins) and routing (min-area patches dropped by an in-session extraction)
+     - e53aaa1 to 60c83bd
+     - routed to 0 violations, not signed off: sign-off on trial 17 (44eeb54) passed every check but electrical (62 pins over 0.75 ns at ss); trial 24 (cc8db94) electrical (27 pins) and routing (min-area patches dropped by an in-session extraction); trial 26 (60c83bd) electrical alone (27 pins at ss), own checks 17 of 17
      - -
-     - +0.969 (trial 17, sign-off), +0.064 (trial 24, own extraction)
-     - +0.027 (trial 17, sign-off)
-     - 183 (trial 17), 75 (trial 24), before detailed routing
+     - +0.969 (trial 17, sign-off), +0.060 (trial 26, own flat timing)
+     - +0.027 (trials 17 and 26)
+     - 183 (trial 17), 75 (trials 24 and 26), before detailed routing
      - 0 routing violations (trials 17 to 24)
      - 179,970 (trial 17)
      - 238 new and 66 repair buffers, 4 removed (trial 17)

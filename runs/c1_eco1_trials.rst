@@ -351,8 +351,42 @@ violations found, 16 buffers, 13 cells resized); its detailed routing converged 
 rounds, against 5 for trial 24) and it was stopped for trial 26, the committed script with the extraction in a
 session of its own.
 
+Trial 26 and its sign-off
+-------------------------
+
+Trial 26 is the committed script (commit 60c83bd), run on eight threads in 1,625 s: 0 routing violations after nine
+rounds, antenna rounds of 18 nets and then none, 29 pins over the slew limit before the post-route repair and 27
+after it (8 start cells resized in place, 6 kept their size and had their nets buffered, 36 nets routed again),
+setup +0.060 ns. The final report and GDS merge followed, and ``signoff run`` judged its database with the pending
+rows of that commit::
+
+    OPEN  electrical   15 of 19 items passed, 254 s
+            fail slew/func/ss_100C_1v60: 27 pins over; worst eco1_cell_175/B 1.565 ns (at most 0.75),
+            load_slew13850/X 1.352 ns (at most 0.75)
+            fail slew/func/tt_025C_1v80: 2 pins over; worst eco1_cell_175/B 0.9435 ns (at most 0.75)
+
+Every other check ran and passed: lock, size, design, structure, equiv, rtl, gatesim, bench, coverage, mutants,
+crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+sdc, constrained, exceptions, levels and goals; record stays open (no row for the level). The routing check passed
+again once the extraction ran on a copy. Sign-off's verdict line and the ECO's own goals::
+
+    SIGNOFF OPEN bedale_ctp_eco1 (not signed off): 30 passed; open: electrical, record; not applicable: rebuilt, faults
+
+    cells_added 310 (at most 800), cells_removed 4 (at most 400), cells_resized 17 (at most 80),
+    cells_moved 0 (at most 0), nets_rerouted 768 (at most 2000)
+
+Its other figures: setup slack +0.060 ns, hold slack +0.027 ns, cell area 179,984 um2, wire length 1,814,400 um.
+The own checks ran on its database too (``OWN_DIR=build/own_eco1``): 17
+passed, 0 failed, with flat setup +0.060 ns at ss and hold +0.027 ns at ff in the func mode (+0.291 / +0.027 ns in
+shift), ``clk_core`` insertion 3.321 ns at ss and skew 0.526 ns, hold buffers 0.34% of the flat cell area, and all
+8,451 scan flops shifting through their chains (chain 2: 1,197 flops, 13 more than release 1.1's).
+
+Pictures: ``runs/pictures/c1_eco1_t26_routed.png`` (the routed top, from its GDS) and
+``runs/pictures/c1_eco1_t26_channel.png`` (x 850 to 1,250 um, y 1,250 to 1,650 um: macros blue, release 1.1's cells
+grey, the BCID registers green, the ECO's cells red), both written by ``make eco1-pictures``.
+
 Not checked
 -----------
 
-Only trial 17 was judged by sign-off as a whole; trials 20 to 24 were measured by the ECO's own extraction and
-``report_check_types``. Trials 1 to 8 routed a netlist with the wrong cut points above.
+Trials 17, 24 and 26 were judged by sign-off as a whole; trials 20 to 23 and 25 were measured by the ECO's own
+extraction and ``report_check_types`` only. Trials 1 to 8 routed a netlist with the wrong cut points above.

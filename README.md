@@ -18,9 +18,9 @@ modes at ss and ff, the flat `clk_core` insertion at ss is 3.325 ns against 3.5 
 groups 0.530 ns against 0.6 ns, the offset schedule and the hold-buffer area meet their targets, and every scan flop
 shifts through its chain. Release 1.0 (run r4, commit 2422f12) had missed the two clock targets.
 ECO 1, a programmable BCID for the orbit strobe's crossing and the content of release 1.2, is specified, reviewed and
-built as patches and a script on release 1.1's routed top, and its database routes with no violation and passes
-every sign-off check but the slew limit at ss on some of the nets that it routes again (27 pins in the committed
-script's run), so release 1.2 is not declared (see *Release* and *Open work*).
+built as patches and a script on release 1.1's routed top. Its database routes with no violation, passes the own
+checks and every sign-off check but one: 27 pins of nets that it routes again break the slew limit at ss (trial 26
+of the record c1). So release 1.2 is not declared (see *Release* and *Open work*).
 The table gives each target against the figure of the run that measured it (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run, commit | state |
@@ -94,12 +94,16 @@ nets are taken over at their root so that the 192 staging registers keep their p
 synthesis at all 4,756 registers, macro inputs and output ports (yosys) before it places anything. Its first form,
 the synthesized cones cut at proved cut points (325 cells, 233 moved register pins), never routed (trials 1 to 9 of
 *c1: trials of ECO 1 on release 1.1's routed top*). The correction routes: trial 17 went to 0 routing violations in
-seven rounds, and sign-off on its database passed every check (equiv, frozen, drc, antenna, slack, ir, goals and the
-rest) but the slew limit, 62 pins at ss over 0.75 ns on nets that the ECO had routed again round the congested
+seven rounds, and sign-off on its database passed equiv, frozen, drc, antenna, slack, ir, goals and the rest but
+the slew limit (lvs and levels lacked the partition's sign-off in that build), 62 pins at ss over 0.75 ns on nets that the ECO had routed again round the congested
 channel between the bunch-group block and the first partition. A post-route repair on extracted parasitics and
-three routing variants (trials 20 to 24) brought that to between 17 and 57 pins, never to 0. The committed script is
-trial 24's, and its sign-off figures are in the record c1. The ECO's database, its views (`make views-eco1`) and its
-own checks are built, but the level is not signed off, and `signoff/pending` says why.
+three routing variants (trials 20 to 24) brought that to between 17 and 57 pins, never to 0. On the committed
+script's database (trial 26) sign-off passed 30 checks, routing, drc, lvs, equiv, frozen, slack and goals among them
+(310 cells added, 4 removed, 17 resized, none moved, 768 nets rerouted), and failed the slew limit alone (27 pins at
+ss, 2 at tt, worst 1.565 ns against 0.75 ns; `SIGNOFF OPEN`, with the record row open too); setup is +0.060 ns and
+hold +0.027 ns flat, and the own checks pass (17 of 17, `clk_core` insertion 3.321 ns, skew 0.526 ns, 8,451 scan flops
+shifting). Its views build (`make views-eco1`) and its pictures are `runs/pictures/c1_eco1_t26_routed.png` and
+`runs/pictures/c1_eco1_t26_channel.png`. The level is not signed off, and `signoff/pending` says why.
 
 ## Open work
 
@@ -169,7 +173,7 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 `PARTITIONS` (6 to 10, default 7) sets the number of partitions. `PARTITION_WORK` moves the partition's build folder
 (default `build/flow/ctp_partition`), and the top then reads the partition from there. Only `SIGNOFF PASS` from
 `signoff run` counts as signed off. The items that are not met are listed in `signoff/pending` with their figures (none
-in release 1.1; ECO 1's slew limit, its record row and its own checks now).
+in release 1.1; ECO 1's slew limit and its record row now).
 
 ## Layout of the repository
 
