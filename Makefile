@@ -87,9 +87,11 @@ top-eco:
 
 # ECO 1, the BCID offset, on release 1.1's final routed top
 # The RTL and testbench patches are applied to a copy under build/, and the
-# ECO's synthesis runs as the flow variant eco1 on the patched copy. Its cones
-# go into the routed database by eco/eco1/eco.tcl, and the stock final report
-# and GDS merge finish the variant.
+# ECO's synthesis runs as the flow variant eco1 on the patched copy; it is the
+# reference that the ECO's result is proved equal to. eco/eco1/delta.py maps
+# the correction of the routed netlist (eco/eco1/delta.v), eco/eco1/eco.tcl
+# puts it into the routed database, and the stock final report and GDS merge
+# finish the variant.
 ECO1_SRC := $(BUILD)/eco1/src
 ECO1_RESULTS := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco1
 ECO1_RTL = $(filter-out %/ctp_partition.sv,$(wildcard $(ECO1_SRC)/rtl/*.sv))

@@ -1,4 +1,5 @@
-# ECO 1 on release 1.1's final routed top: the patched RTL's cones in place of the old logic
+# ECO 1 on release 1.1's final routed top: the cells of a correction (eco/eco1/delta.py's
+# lists, or the first form's synthesized cones from eco/eco1/cones.py) in place of the old logic
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
