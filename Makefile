@@ -22,7 +22,7 @@ TOP_PASS2 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco_pass2
 # The top reads the partition's views from its placement (CI) or its final database (sign-off)
 PARTITION_VIEWS ?= 6_final
 
-.PHONY: ci function bench mutants coverage xcheck own-checks \
+.PHONY: ci function bench mutants coverage xcheck eco1-xcheck own-checks \
   sram-views partition-check partition-place partition-finish partition-abstract partition-timing \
   top-place top-finish top-eco early early-partition early-top floorplan-check \
   eco1-src eco1-function eco1-bench eco1-mutants eco1-coverage eco1-synth eco1 eco1-stage \
@@ -32,9 +32,9 @@ PARTITION_VIEWS ?= 6_final
 ci:
 	CORES=$(CORES) scripts/ci.sh
 
-# Function: lock, design description, testbench and mutants
+# Function: lock, design description, testbench, mutants and coverage
 function:
-	signoff run signoff/bedale_ctp.toml --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/function
+	signoff run signoff/bedale_ctp.toml --only lock,design,bench,mutants,coverage -j $(CORES) --out $(BUILD)/signoff/function
 
 bench:
 	signoff run signoff/bedale_ctp.toml --only lock,design,bench -j $(CORES) --out $(BUILD)/signoff/bench
@@ -45,9 +45,14 @@ mutants:
 coverage:
 	signoff run signoff/bedale_ctp.toml --only coverage -j $(CORES) --out $(BUILD)/signoff/coverage
 
-# Four-state simulation after reset
+# Four-state simulation after reset, of release 1.1's RTL (design.json) and of
+# ECO 1's patched copy (eco/eco1/design.json, written by make eco1-src; this
+# target does not write it, so that it never replaces a copy that a check reads)
 xcheck:
-	XCHECK_DIR=$(BUILD)/xcheck tests/xcheck/run.sh
+	XCHECK_DESIGN=design.json XCHECK_DIR=$(BUILD)/xcheck tests/xcheck/run.sh
+
+eco1-xcheck:
+	XCHECK_DESIGN=eco/eco1/design.json XCHECK_DIR=$(BUILD)/xcheck_eco1 tests/xcheck/run.sh
 
 # Partition flow
 sram-views:
@@ -107,7 +112,7 @@ eco1-src:
 	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/tb.patch
 
 eco1-function:
-	signoff run signoff/bedale_ctp_eco1.toml --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/eco1_function
+	signoff run signoff/bedale_ctp_eco1.toml --only lock,design,bench,mutants,coverage -j $(CORES) --out $(BUILD)/signoff/eco1_function
 
 eco1-bench: eco1-src
 	signoff run signoff/bedale_ctp_eco1.toml --only lock,design,bench -j $(CORES) --out $(BUILD)/signoff/eco1_bench
@@ -235,12 +240,12 @@ signoff-eco1: signoff-top
 	$(MAKE) eco1 PARTITION_VIEWS=6_final
 	signoff run signoff/bedale_ctp_eco1.toml -j $(CORES) --out $(BUILD)/signoff/bedale_ctp_eco1
 
-# The own checks on release 1.1's top and on the ECO's top, each in a folder of
-# its own; both run before either verdict counts
+# The own checks on release 1.1's top and RTL and on the ECO's top and patched
+# RTL, each in a folder of its own; both run before either verdict counts
 own-checks:
-	status=0; scripts/own_checks.sh || status=1; \
+	status=0; XCHECK_DESIGN=design.json scripts/own_checks.sh || status=1; \
 	  OWN_DIR=build/own_eco1 TOP_DB=$(ECO1_RESULTS)/6_final.odb TOP_SIGNOFF=build/signoff/bedale_ctp_eco1 \
-	  scripts/own_checks.sh || status=1; exit $$status
+	  XCHECK_DESIGN=eco/eco1/design.json scripts/own_checks.sh || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/xcheck $(BUILD)/own $(BUILD)/ci
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/xcheck $(BUILD)/xcheck_eco1 $(BUILD)/own $(BUILD)/ci

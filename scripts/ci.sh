@@ -34,10 +34,17 @@ export PARTITION_VIEWS=3_place
 make function CORES="$cores" > "$log_dir/function-run.log" 2>&1 &
 function_job=$!
 
-# ECO 1: its patches on a copy, and the lock, design, bench and mutant checks of
-# its level on that copy
-( make eco1-src && make eco1-function CORES=4 ) > "$log_dir/eco1-function-run.log" 2>&1 &
-eco1_job=$!
+# ECO 1: its patches on a copy, then the lock, design, bench, mutant and coverage
+# checks of its level on that copy beside the flow
+failed_before=$failed
+step eco1-src make eco1-src
+if [ "$failed" -eq "$failed_before" ]; then
+  make eco1-function CORES=4 > "$log_dir/eco1-function-run.log" 2>&1 &
+  eco1_job=$!
+else
+  echo "not run: make eco1-src failed" > "$log_dir/eco1-function-run.log"
+  eco1_job=
+fi
 
 # Waits for the background function run and shows its log
 function_result() {
@@ -48,6 +55,7 @@ function_result() {
 }
 
 step xcheck make xcheck
+step eco1-xcheck make eco1-xcheck
 step partition-check make partition-check
 step early-partition make early-partition CORES=4
 step top-place make top-place
@@ -57,8 +65,11 @@ step floorplan-check make floorplan-check
 step function function_result
 
 eco1_result() {
-  wait "$eco1_job"
-  local status=$?
+  local status=1
+  if [ -n "$eco1_job" ]; then
+    wait "$eco1_job"
+    status=$?
+  fi
   cat "$log_dir/eco1-function-run.log"
   return $status
 }

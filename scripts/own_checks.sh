@@ -4,7 +4,9 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 # OWN_DIR and TOP_DB run the checks on another top database, such as an ECO's,
-# with TOP_SIGNOFF naming the sign-off run of that database
+# with TOP_SIGNOFF naming the sign-off run of that database and XCHECK_DESIGN the
+# design description of its RTL (design.json, or eco/eco1/design.json for ECO 1's
+# patched copy) for the four-state check
 out=${OWN_DIR:-build/own}
 logs=$out/logs
 export OWN_INPUTS=$out/inputs
@@ -95,6 +97,10 @@ floorplan() {
   grep -q '^PASS ' "$out/floorplan_$level.out" && ! grep -q '^FAIL ' "$out/floorplan_$level.out"
 }
 
+# Four-state simulation of the RTL after reset (Icarus), on the files that
+# XCHECK_DESIGN lists
+step four-state env XCHECK_DESIGN="${XCHECK_DESIGN:-design.json}" XCHECK_DIR="$out/xcheck" tests/xcheck/run.sh
+
 # Partition
 if prepare ctp_partition "$partition_db" > "$logs/inputs-ctp_partition.log" 2>&1; then
   partition_ready=1
@@ -167,7 +173,8 @@ for name in "${steps[@]}"; do
   else
     echo "FAIL  $name (status $status, $logs/$name.log)"
   fi
-  grep -E '^(PASS|FAIL) |^ +chain|^[a-z_]+: netlist' "$logs/$name.log" | sed 's/^/      /'
+  grep -E '^(PASS|FAIL) |^ +chain|^[a-z_]+: netlist|^XCHECK (PASS|FAIL) [(]|^checked ' "$logs/$name.log" \
+    | sed 's/^/      /'
 done | tee "$out/summary.txt"
 failed=$(grep -c '^FAIL  ' "$out/summary.txt")
 echo "own checks: $((${#steps[@]} - failed)) passed, $failed failed" | tee -a "$out/summary.txt"

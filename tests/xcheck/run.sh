@@ -1,5 +1,7 @@
 #!/bin/sh
-# Four-state simulation of bedale_ctp with the kit's cell and SRAM models (Icarus)
+# Four-state simulation of bedale_ctp with the kit's cell and SRAM models (Icarus).
+# XCHECK_DESIGN names the design description whose RTL files are simulated:
+# design.json (release 1.1's rtl/) or eco/eco1/design.json (ECO 1's patched copy).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${XCHECK_DIR:-$root/build/xcheck}
@@ -11,8 +13,14 @@ for tool in iverilog vvp python3; do
   command -v $tool > /dev/null || { echo "XCHECK FAIL: $tool not found"; exit 1; }
 done
 
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json) || {
-  echo "XCHECK FAIL: cannot read the file list from design.json"; exit 1; }
+design=${XCHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || {
+  echo "XCHECK FAIL: cannot read the file list from $design"; exit 1; }
+[ -n "$files" ] || { echo "XCHECK FAIL: $design lists no file"; exit 1; }
+for file in $files; do
+  [ -s "$file" ] || { echo "XCHECK FAIL: $file of $design is missing (ECO 1's copy is written by make eco1-src)"; exit 1; }
+done
+echo "design: $design ($(echo $files | wc -w) files)"
 
 # Icarus cannot bind the SRAM models' reads of mem ahead of its declaration, so a copy with the
 # declaration moved up is simulated instead
@@ -43,7 +51,7 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 if grep -q "XCHECK FAIL" "$work/sim.log" || ! grep -q "^XCHECK PASS" "$work/sim.log"; then
-  echo "XCHECK FAIL"
+  echo "XCHECK FAIL ($design)"
   exit 1
 fi
-echo "XCHECK PASS"
+echo "XCHECK PASS ($design)"

@@ -158,15 +158,16 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: bench and mutants, the four-state check, both levels through placement, the early sign-off checks and the floorplan check, and the ECO level's lock, design, bench and mutant checks on its patched copy |
+| `make ci` | the test command of CI: sign-off's lock, design, bench, mutant and coverage checks of `bedale_ctp` on `rtl/`, the four-state check of `rtl/` and of the ECO's patched copy, both levels through placement, the early sign-off checks and the floorplan check, and the ECO level's lock, design, bench, mutant and coverage checks on its patched copy |
 | `make bench` | the twelve testbench runs on the RTL |
+| `make xcheck` | the four-state check (Icarus, `tests/xcheck/`): no control output is unknown after reset, on the files of `design.json` (release 1.1's `rtl/`); `make eco1-xcheck` runs it on the ECO's patched copy (`eco/eco1/design.json`, written by `make eco1-src`) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, release 1.1's top and the ECO on it, runs `signoff` on `ctp_partition`, `bedale_ctp` and `bedale_ctp_eco1` and then the own checks on both tops (a few hours) |
-| `make own-checks` | flat timing, clock insertion and offsets, read-data hold, hold-buffer area and scan shift, and the hand-off tables in `build/own/handoff.rst`, then the same on the ECO's top in `build/own_eco1` |
+| `make own-checks` | the four-state check of `rtl/`, flat timing, clock insertion and offsets, read-data hold, hold-buffer area and scan shift, and the hand-off tables in `build/own/handoff.rst`, then the same on the ECO's patched copy and top in `build/own_eco1` |
 | `make views` | the hand-off views of the top: GDS, LEF with the pins' antenna areas, a late and an early Liberty view for each corner, netlist, SPEF and SDC |
 | `make views-check` | one port of each interface on the top's Liberty views at ss and ff against flat timing of the routed top; fails where a view is optimistic by more than 1 ps |
 | `make top-eco` | the three passes of the repair stage on the routed top (make signoff runs it); `ECO_TRIM_LATE=1` on `make -C flow/bedale_ctp eco` adds the late-tap trial of run r2, off by default |
 | `make eco1-src` | the RTL and testbench of ECO 1: copies `rtl/` and `tb/` to `build/eco1/src` and applies the patches of `eco/eco1/` |
-| `make eco1-function` | lock, design, bench and mutant checks of the ECO's level on that copy (CI runs it after `make eco1-src`) |
+| `make eco1-function` | lock, design, bench, mutant and coverage checks of the ECO's level on that copy (CI runs it after `make eco1-src`) |
 | `make eco1` | the ECO's synthesis (flow variant `eco1`) and `make eco1-stage`: the correction mapped by `eco/eco1/delta.py` into release 1.1's final routed top, the netlist proof, placement, routing, post-route repair, fill, final report and GDS |
 | `make views-eco1` | the hand-off views of the ECO's top, as `make views` builds them for release 1.1's, in `build/views_eco1` |
 
