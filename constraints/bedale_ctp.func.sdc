@@ -95,8 +95,8 @@ set_false_path -hold -from [get_ports rst_ro_n]
 
 # Clock crossings
 # clk_core and clk_ro are asynchronous, and every path between them enters a
-# two-flop synchronizer (Gray pointers, resets) or a FIFO entry that is read
-# only after its pointer has passed one. Each is bounded to one core period so
+# synchronizer (four flops for the Gray pointers, two for the resets) or a FIFO
+# entry that is read only after its pointer has passed one. Each is bounded to one core period so
 # that the Gray bits arrive within one sample of each other, and has no hold.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ro] 12.475
 # Core to readout, asynchronous

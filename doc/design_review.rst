@@ -35,7 +35,8 @@ sign-off of runs r4 and r7.
      - The FIFO carries whole 128-bit records, the readout sends from a four-word register that only ``rst_ro_n``
        clears, either reset clears both FIFO sides, and the specification lists the records each reset loses.
      - bench runs ``core_reset``, ``ro_reset`` and ``reset_sweep``: every record after a reset is whole and in write
-       order, and the lost ones are the oldest.
+       order; after a readout reset the lost ones are the oldest, and after a core reset at most one record from
+       before it, the next in write order, starts after the reset.
    * - R3
      - With ``log_ready`` held low, the busy bit reached the partitions two or three crossings after the threshold, and
        a threshold of 511 or more dropped records whose accepts had gone out. A partition could also mask it off.
@@ -48,8 +49,8 @@ sign-off of runs r4 and r7.
      - A header with length 20, or a packet cut after its first data word, made later words parse as headers, so the
        host got no answer or answers to the wrong packet.
      - medium
-     - The receiver expects a header after reset, answers a bad header or CRC error once and discards until a
-       64-cycle gap, and answers a packet that stops for 64 cycles as cut short.
+     - The receiver expects a header after reset, answers a bad header, a bad length or a CRC error once and
+       discards until a 64-cycle gap, and answers a packet that stops for 64 cycles as cut short.
      - bench run ``config`` (bad length, bad CRC, bad header, cut short, bad address, each followed by a good packet)
        and ``core_reset`` (reset in mid-packet, then a packet in the first cycle after the reset).
    * - R5

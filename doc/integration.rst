@@ -165,8 +165,10 @@ reset           clears                               while active               
 ``rst_core_n``  decision pipeline, partitions,       ``cfg_in_ready`` and            every record in the log and the
                 arbiter, command queue,              ``cfg_out_valid`` low, every    FIFO and the decisions in the
                 configuration unit, registers and    link word idle                  pipeline; a record already in the
-                the log; the bunch-group table is                                    readout's output register is sent
-                left undefined                                                       whole
+                the log; the bunch-group table is                                    readout's output register, and one
+                left undefined                                                       that the readout takes from the
+                                                                                     FIFO before it sees the reset (two
+                                                                                     ``clk_ro`` cycles), are sent whole
 ``rst_ro_n``    read side of the log FIFO and the    ``log_valid`` low               the record in the output register,
                 readout's output register                                            even if partly sent, and the records
                                                                                      in the FIFO; the log's records are
@@ -174,9 +176,9 @@ reset           clears                               while active               
 ==============  ===================================  ==============================  ===================================
 
 The outputs stay as listed until the reset's synchronizer releases. Each reset also clears the other domain's side of
-the log FIFO, and with both resets asserted everything is lost. The lost records are always the oldest, so the readout
-continues with whole records in write order. The 200 ns cover the remote reset's crossing into the other domain (up to
-three cycles of the slower clock, 48 ns) and the four ``clk_ro`` cycles of the pointer synchronizers (64 ns).
+the log FIFO, and with both resets asserted everything is lost. After either reset the readout continues with whole
+records in write order. The 200 ns cover the remote reset's crossing into the other domain (up to three cycles of the
+slower clock, 48 ns) and the four ``clk_ro`` cycles of the pointer synchronizers (64 ns).
 
 Scan
 ----
@@ -217,7 +219,7 @@ after every ``rst_core_n``                         reload the whole bunch-group 
 changing a table entry that is in use              only while the trigger types that use it are disabled
 inside a packet                                    never leave ``cfg_in_valid`` low for 64 cycles, or the packet is
                                                    abandoned and answered as cut short
-after a bad header or a CRC error                  keep ``cfg_in_valid`` low for 64 consecutive cycles and take the
+after a bad header, a bad length or a CRC error    keep ``cfg_in_valid`` low for 64 consecutive cycles and take the
                                                    answer before the next packet; words sent before the gap are
                                                    discarded
 queueing a broadcast command                       write ``CMD_TIME``, then ``CMD_PUSH``
@@ -230,9 +232,10 @@ setting the BCID of the orbit strobe (ECO 1)       write ``BCID_OFFSET`` (0x0009
                                                    release 1.1 ignored that word
 =================================================  ==================================================================
 
-A table word takes one configuration slot, so a table write runs at one entry per crossing and a table read at one
-entry per three crossings. The flow control (``cfg_in_ready``) paces the host, and nothing is lost while the host
-stalls ``cfg_out_ready``. A register write takes effect at a crossing boundary that the host cannot choose.
+A table write takes two configuration slots and a table read three, so a table write runs at one entry per two
+crossings and a table read at one entry per three crossings. The flow control (``cfg_in_ready``) paces the host, and
+nothing is lost while the host stalls ``cfg_out_ready``. A register write takes effect at a crossing boundary that the
+host cannot choose.
 
 Offset schedule and hold buffers
 --------------------------------

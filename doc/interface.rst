@@ -122,13 +122,22 @@ requests                                               outcome
 =====================================================  =========================================================
 table write and table read for a crossing              never on one edge (separate macro cycles). Which crossing
                                                        first uses the new entry is not specified.
-register write and a decision that uses the register   either order
+register write and a decision that uses the register   either order. A CONTROL write can fall between an accept's
+                                                       enable and link mask and its deadtime, which is taken one
+                                                       edge later, so the accept can have the old enable and
+                                                       mask and the new deadtime.
 two commands due in one crossing, slot 0 free          the first in slot 0, the second in slot 1
 two commands due in one crossing, accept in slot 0     the first in slot 1, the second in the next crossing's
                                                        first free slot, late flag set
 accept and command in slot 0                           the accept, and the command moves to slot 1
-command written a few crossings before its BCID        this crossing or one orbit later (not specified)
-push to a full queue                                   refused, status queue full, the queue is unchanged
+command pushed a few crossings before its BCID         this crossing when its T(n) + 5 is the push's edge W + 2
+                                                       or later (T(n) at W - 3 or later), otherwise one orbit
+                                                       later
+push to a full queue                                   refused, status queue full, the queue is unchanged. The
+                                                       push applied at W is judged against the queue as it stood
+                                                       after W - 1, and a leaving command counts until the edge
+                                                       that puts it on the links, so a command decided two edges
+                                                       before the push can still make the queue full.
 BCID_OFFSET write and an orbit strobe                  a strobe sampled at the write's edge W or later locks at
                                                        the new offset without error; one sampled at W - 1 is
                                                        checked against the old offset

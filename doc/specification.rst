@@ -61,7 +61,8 @@ The input stage counts crossings. For each crossing in S0 it holds a BCID (0 to 
 * A crossing with ``trig_orbit`` high gets the BCID in ``BCID_OFFSET``, and the orbit count is incremented for it.
 * Any other crossing gets the previous BCID plus one, wrapping from 3563 to 0, and the previous orbit count.
 * After ``rst_core_n`` the BCID and orbit count are 0, ``BCID_OFFSET`` is 0 and the BCID is unlocked. The first
-  strobe locks it.
+  crossing sampled after the reset synchronizer releases (at or after the edge at which ``cfg_in_ready`` rises) gets
+  BCID 1 when it has no strobe. The first strobe locks the BCID.
 * A strobe while the BCID is locked sets the sticky BCID error flag when the previous crossing's BCID is not
   ``BCID_OFFSET - 1`` (3563 for an offset of 0).
 
@@ -98,7 +99,8 @@ table entry at its BCID when
 
 * the BCID was locked after crossing ``n - 2``, and no write of ``BCID_OFFSET`` has unlocked it since (a write
   applied at edge W counts for every crossing with T(n) at or after W), and
-* neither crossing ``n`` nor crossing ``n - 1`` had a strobe that set the error flag.
+* neither crossing ``n`` nor crossing ``n - 1`` had a strobe at a wrong count while the BCID is locked, whether or not
+  the flag was already set.
 
 Otherwise its bunch-group byte is zero. A type needs a bunch-group bit to fire, so such crossings are never accepted.
 For example, after the first strobe at crossing ``s``, crossings ``s`` and ``s + 1`` get zero and ``s + 2`` is the
@@ -118,9 +120,10 @@ each macro is used, shared between the two cycles of a crossing.
   gives its data after the falling edge, and each bank's capture register next to its pins takes it at T(n). The bank
   select and the zero rule above are applied in the register that drives ``bg_bits``, which loads at T(n) + 1, together
   with S0.
-* The macro edges at T(n) are configuration slots. One configuration write or read of the table is done in a slot,
-  so at most one per crossing. Writes run at one per crossing, and a read takes three cycles to return its data,
-  so reads run at one per three crossings.
+* The macro edges at T(n) are configuration slots, and one configuration write or read of the table starts in a
+  slot. A write takes two slots, since the configuration unit raises its next request too late for the slot after the
+  write, so writes run at one entry per two crossings. A read takes three cycles to return its data, so reads run at
+  one per three crossings.
 * In scan shift, ``scan_en`` holds the macro chip selects off, so shifting never writes the table.
 
 A read and a write never meet on one edge. Which crossing first uses a rewritten entry is not specified, so a host
@@ -158,7 +161,8 @@ and on the busy inputs, so an accept in crossing ``n`` can veto crossing ``n + 1
 
 Simple deadtime
   With a deadtime of ``D`` crossings, an accept in crossing ``m`` vetoes crossings ``m + 1`` to ``m + D``.
-  ``D = 0`` never vetoes.
+  ``D = 0`` never vetoes. ``D`` is taken one edge after the accept's decision, so a new ``D`` acts from the next
+  accept.
 
 Leaky buckets (two)
   Each bucket has a level (8 bits), a size and a leak period ``L`` in crossings. Every accept adds one to the level,
@@ -209,13 +213,17 @@ BCID or the flag for the next free slot.
   behind another.
 * The head of the queue leaves, once due, in the first slot that is free on all four links: slot 0 when no link
   carries an accept, otherwise slot 1. One command leaves per slot, on all four links.
-* A command that leaves in a later crossing than its own sets the sticky command-late flag. A command with the
-  next-free-slot flag becomes due at the next crossing decision (edge T(n) + 5) and that crossing counts as its own.
+* A command that leaves in a later crossing than its own sets the sticky command-late flag.
+* A ``CMD_PUSH`` word applied at edge W (see *BCID and orbit*) puts its command into the queue at W + 1, and the
+  command takes part in the crossing decisions (edge T(n) + 5) from W + 2 on. ``CMD_FILL`` counts it from W + 1. A
+  command with the next-free-slot flag becomes due at the first of these decisions, and that crossing counts as its
+  own.
 
 Accepts therefore take priority, and an accept can delay a command by one slot. For example, with commands A and B due
 at BCID 100, C due at 101 and an accept in crossing 100, A leaves in slot 1 of crossing 100, B in slot 0 of crossing
-101 (late), and C in slot 1 of crossing 101. Whether a command written within a few crossings before its BCID leaves
-in that crossing or one orbit later is not specified.
+101 (late), and C in slot 1 of crossing 101. A crossing with the command's BCID carries it when its T(n) + 5 is W + 2 or
+later: a crossing sampled three edges before W still does, one sampled four edges before W does not, and the command
+then waits an orbit.
 
 A command is queued by writing ``CMD_TIME`` and then ``CMD_PUSH``. A BCID above 3563 without the flag is refused with
 the status *bad value*, because no crossing has it. A push to a full queue is refused with the status *queue full*.
@@ -318,21 +326,21 @@ code    status       cause
 Normal operation
   After reset the receiver expects a header. A write is held in a 16-word staging buffer and applied only after its
   CRC matches and all its addresses are valid. The words are applied in address order, registers at one per cycle and
-  table entries at one per crossing. A refused word (queue full, or a bad value of CMD_TIME or BCID_OFFSET) is dropped and the others are
-  still applied, and the response carries the status of the first refused word. A read is answered with the current
-  values. The response is sent once the write is applied or the read data are collected.
+  table entries at one per two crossings. A refused word (queue full, or a bad value of CMD_TIME or BCID_OFFSET) is
+  dropped and the others are still applied, and the response carries the status of the first refused word. A read is
+  answered with the current values. The response is sent once the write is applied or the read data are collected.
 
 Flow control
   While a response waits or is being sent, and while a packet is applied or read, ``cfg_in_ready`` is low, except while
   discarding (below). Nothing is lost when the host stalls ``cfg_out_ready``.
 
 Errors
-  A bad header is answered at once after the header word, and a CRC error after the CRC word. In both cases the
-  receiver then discards words until ``cfg_in_valid`` has been low for 64 consecutive cycles. While discarding it keeps
-  ``cfg_in_ready`` high even when its answer is waiting, so a host that sends a whole packet before reading the answer
-  cannot lock the port. After the gap, ``cfg_in_ready`` stays low until the answer has been taken, and the receiver
-  then expects a header. A bad address (with a good CRC) is answered after the CRC word, nothing of the packet is
-  applied, and the next word is a header.
+  A bad header or a bad length is answered at once after the header word, and a CRC error after the CRC word. In
+  each case the receiver then discards words until ``cfg_in_valid`` has been low for 64 consecutive cycles. While
+  discarding it keeps ``cfg_in_ready`` high even when its answer is waiting, so a host that sends a whole packet before
+  reading the answer cannot lock the port. After the gap, ``cfg_in_ready`` stays low until the answer has been taken,
+  and the receiver then expects a header. A bad address (with a good CRC) is answered after the CRC word, nothing of
+  the packet is applied, and the next word is a header.
 
 Cut short
   Once a good header has been taken, 64 consecutive cycles with ``cfg_in_valid`` low before the CRC word abandon the
@@ -350,12 +358,13 @@ Handshake details
   * ``cfg_in_ready`` is a register, so the receiver drops it for one cycle inside a packet whenever the word in flight
     could be the packet's last one. A host that streams its packet sees no gap, and one that is slow to send the CRC
     word sees ``cfg_in_ready`` toggle.
-  * ``cfg_in_ready`` also drops at the 63rd idle cycle of a gap, inside a packet and while discarding, so that no
-    word is taken at the cycle that ends the packet or the discard.
+  * ``cfg_in_ready`` is also low at the edge after the 64th idle cycle of a gap inside a packet, or of a discard whose
+    answer waits, so that no word is taken as the gap ends the packet or the discard (it is low there even when the
+    host sent a word after 63 idle cycles).
   * After ``rst_core_n``, ``cfg_in_ready`` rises in the first cycle after the reset synchronizer releases.
 
-  A global register word takes one cycle, a partition write one cycle, a partition read four cycles, and a table word
-  one configuration slot.
+  A global register word takes one cycle, a partition write one cycle, a partition read five cycles, a table write
+  two configuration slots and a table read three.
 
 The address map has the global registers at 0x0000 to 0x00FF, the bunch-group table at 0x1000 to 0x1FFF (one entry per
 address, data bits 7:0) and 256 registers for partition ``p`` at 0x8000 + 0x100 ``p``. Every address inside these
@@ -394,14 +403,15 @@ or torn record can then leave the FIFO.
 reset                           records lost
 ==============================  ==============================================================================
 ``rst_core_n`` alone            every record in the log and the FIFO, and decisions in the pipeline. A record
-                                already in the readout's output register is sent whole.
+                                already in the readout's output register, and one that the readout takes from
+                                the FIFO before it sees the reset (two ``clk_ro`` cycles), are sent whole.
 ``rst_ro_n`` alone              the record in the output register, even if partly sent, and the records in the
                                 FIFO and in transfer to it. Records still in the log are read out afterwards, in
                                 order.
 both                            everything.
 ==============================  ==============================================================================
 
-The records that are lost are always the oldest ones, so the readout continues with whole records in write order.
+After either reset the readout continues with whole records in write order.
 
 The minimum length of each reset is 200 ns. The remote reset must reach the other domain before the local reset ends,
 which takes up to three cycles of the slower clock (48 ns), and the delayed pointer synchronizers must then carry the

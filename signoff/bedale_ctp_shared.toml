@@ -45,7 +45,7 @@ reason = "the SRAM views ask 0.04 ns of slew at these pins, which no standard ce
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_log_fifo.read_gray", "u_log_fifo.read_pointer[2]", "u_log_fifo.write_gray", "u_log_fifo.write_pointer[2]"]
-reason = "Gray-coded FIFO pointers, each bit through two flops of the other clock (ctp_sync); synthesis merges the Gray pointer's top bit with the binary pointer's"
+reason = "Gray-coded FIFO pointers, each bit through four flops of the other clock (ctp_sync), two more than the resets'; synthesis merges the Gray pointer's top bit with the binary pointer's"
 
 [[crossing]]
 scheme = "qualified"
