@@ -29,9 +29,12 @@ step() {
 cores=${CORES:-8}
 
 # The function checks run beside the flow, which the early checks and the floorplan
-# check then read. The top is placed on the partition's placed views.
+# check then read. The top is placed on the partition's placed views. The flow is
+# the longest chain, so the function checks run at a lower priority and take the
+# cores that the flow leaves idle: with the same priority their simulations slowed
+# the top's global placement (8 threads) by half.
 export PARTITION_VIEWS=3_place
-make function CORES="$cores" > "$log_dir/function-run.log" 2>&1 &
+nice -n 15 make function CORES="$cores" > "$log_dir/function-run.log" 2>&1 &
 function_job=$!
 
 # ECO 1: its patches on a copy, then the lock, design, bench, mutant and coverage
@@ -39,7 +42,7 @@ function_job=$!
 failed_before=$failed
 step eco1-src make eco1-src
 if [ "$failed" -eq "$failed_before" ]; then
-  make eco1-function CORES=4 > "$log_dir/eco1-function-run.log" 2>&1 &
+  nice -n 15 make eco1-function CORES=6 > "$log_dir/eco1-function-run.log" 2>&1 &
   eco1_job=$!
 else
   echo "not run: make eco1-src failed" > "$log_dir/eco1-function-run.log"
