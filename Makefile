@@ -21,10 +21,13 @@ TOP_PASS2 := $(BUILD)/flow/bedale_ctp/results/sky130hd/bedale_ctp/eco_pass2
 
 # The top reads the partition's views from its placement (CI) or its final database (sign-off)
 PARTITION_VIEWS ?= 6_final
+# The top's placed database that the early checks and the floorplan check read:
+# its detailed placement, or in CI its global placement
+TOP_PLACED ?= $(TOP_RESULTS)/3_place.odb
 
 .PHONY: ci function bench mutants coverage xcheck eco1-xcheck own-checks \
   sram-views partition-check partition-place partition-finish partition-abstract partition-timing \
-  top-place top-finish top-eco early early-partition early-top floorplan-check \
+  top-place top-global-place top-finish top-eco early early-partition early-top floorplan-check \
   eco1-src eco1-function eco1-bench eco1-mutants eco1-coverage eco1-synth eco1 eco1-stage \
   signoff signoff-partition signoff-top signoff-eco1 views views-check clean
 
@@ -76,6 +79,10 @@ partition-timing:
 # Top flow, on the partition's views
 top-place: partition-abstract
 	$(TOP_FLOW) place
+
+# The top through global placement only (CI), where the scan chains are stitched
+top-global-place: partition-abstract
+	$(TOP_FLOW) global_place
 
 top-finish: partition-abstract
 	$(TOP_FLOW) finish
@@ -215,14 +222,14 @@ early-partition:
 	  --out $(BUILD)/signoff/ctp_partition.early
 
 early-top:
-	signoff run signoff/bedale_ctp.toml --early $(TOP_RESULTS)/3_place.odb -j $(CORES) \
+	signoff run signoff/bedale_ctp.toml --early $(TOP_PLACED) -j $(CORES) \
 	  --out $(BUILD)/signoff/bedale_ctp.early
 
 # Floorplan, pin, layer and scan targets of both placed levels
 floorplan-check:
 	DESIGN_NAME=ctp_partition CHECK_DB=$(PARTITION_RESULTS)/3_3_place_gp.odb CORE_UTILIZATION=45 \
 	  MAX_ROUTING_LAYER=met4 SCAN_CHAINS=1 openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
-	$(TOP_FLOW) check
+	$(TOP_FLOW) check CHECK_DB=$(TOP_PLACED)
 
 # Sign-off of every level from a clean build, then the project's own checks
 signoff: signoff-partition signoff-top signoff-eco1 own-checks

@@ -61,9 +61,12 @@ step xcheck make xcheck
 step eco1-xcheck make eco1-xcheck
 step partition-check make partition-check
 step early-partition make early-partition CORES=4
-step top-place make top-place
-step early-top make early-top CORES=4
-step floorplan-check make floorplan-check
+# The top through global placement, as the partition: its early checks and the
+# floorplan check read that database
+top_placed=build/flow/bedale_ctp/results/sky130hd/bedale_ctp/base/3_3_place_gp.odb
+step top-global-place make top-global-place
+step early-top make early-top CORES=4 TOP_PLACED="$PWD/$top_placed"
+step floorplan-check make floorplan-check TOP_PLACED="$PWD/$top_placed"
 
 step function function_result
 
