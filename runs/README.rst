@@ -295,3 +295,14 @@ each run is in the file named in the first column.
      - 0 routing violations (trials 17 to 24)
      - 179,970 (trial 17)
      - 238 new and 66 repair buffers, 4 removed (trial 17)
+   * - ``f2_ci_coverage.rst``
+     - top and ECO 1 RTL, CI
+     - 7a703d7 to 5165cf9
+     - CI with coverage at both levels and the ECO's four-state check: 17 min 02 s on a clean clone (ci3), against 17 min 45 s for the landed CI on the same machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

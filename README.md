@@ -158,7 +158,7 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off's lock, design, bench, mutant and coverage checks of `bedale_ctp` on `rtl/`, the four-state check of `rtl/` and of the ECO's patched copy, both levels through placement, the early sign-off checks and the floorplan check, and the ECO level's lock, design, bench, mutant and coverage checks on its patched copy |
+| `make ci` | the test command of CI: sign-off's lock, design, bench, mutant and coverage checks of `bedale_ctp` on `rtl/`, the four-state check of `rtl/` and of the ECO's patched copy, both levels through global placement with the early sign-off checks and the floorplan check on those databases, and the ECO level's lock, design, bench, mutant and coverage checks on its patched copy; the function checks run beside the flow at a lower priority |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make xcheck` | the four-state check (Icarus, `tests/xcheck/`): no control output is unknown after reset, on the files of `design.json` (release 1.1's `rtl/`); `make eco1-xcheck` runs it on the ECO's patched copy (`eco/eco1/design.json`, written by `make eco1-src`) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, release 1.1's top and the ECO on it, runs `signoff` on `ctp_partition`, `bedale_ctp` and `bedale_ctp_eco1` and then the own checks on both tops (a few hours) |
