@@ -7,10 +7,10 @@ patched RTL. ``make function`` and ``make eco1-function`` now add sign-off's cov
 ``make eco1-xcheck`` on the copy that ``make eco1-src`` writes. These runs judged whether CI then stays within its
 20 minutes.
 
-Every run below is ``.ci/run`` in a fresh clone under /var/cache with an empty ``HOME`` and ``env -i``, on this
-session's machine (15 cores), one at a time with nothing else running. The machine was slower than the one of
-earlier sessions: the CI of ff9b75e, which the landing CI had passed in 834 s and a clean clone on the earlier
-machine in 11 min 26 s, took 17 min 45 s here.
+Every run below is ``.ci/run`` in a fresh clone under /var/cache with an empty ``HOME`` and ``env -i``, on one
+machine (15 cores), one at a time with nothing else running. That machine was slower than the one of the earlier
+runs: the CI of ff9b75e, which the landing CI had passed in 834 s and a clean clone on the earlier machine in
+11 min 26 s, took 17 min 45 s on it.
 
 Coverage alone
 --------------
@@ -39,8 +39,8 @@ is missing``, and a missing design description ``XCHECK FAIL: cannot read the fi
 ``scripts/own_checks.sh`` has the step ``four-state``, which ``make own-checks`` (the last part of ``make signoff``)
 runs with ``design.json`` for release 1.1's top and ``eco/eco1/design.json`` for the ECO's top. It was run here
 without routed databases (``OWN_DIR=/tmp/owntest XCHECK_DESIGN=eco/eco1/design.json``): ``PASS four-state`` with
-the lines above, every step that needs a database failing as not run. ``make signoff`` itself was not run in this
-session; on this machine it would take about five hours.
+the lines above, every step that needs a database failing as not run. ``make signoff`` itself was not run with this
+change; on this machine it would take about five hours.
 
 CI runs
 -------
