@@ -297,8 +297,8 @@ each run is in the file named in the first column.
      - 238 new and 66 repair buffers, 4 removed (trial 17)
    * - ``f2_ci_coverage.rst``
      - top and ECO 1 RTL, CI
-     - 7a703d7 to 5165cf9
-     - CI with coverage at both levels and the ECO's four-state check: 17 min 02 s on a clean clone (ci3), against 17 min 45 s for the landed CI on the same machine
+     - 7a703d7 to 5c7cb87
+     - CI with coverage at both levels and the ECO's four-state check: 17 min 02 s and 14 min 46 s on clean clones (ci3, ci4), against 17 min 45 s for the landed CI on the same machine
      - -
      - -
      - -

@@ -69,8 +69,12 @@ CI runs
      - 5165cf9, the top through global placement only
      - 17 min 02 s
      - top-global-place 765 s (global placement 8 min 53 s); function checks 7 min 44 s, the ECO level's 9 min 50 s
+   * - ci4
+     - 5c7cb87, record and README only after ci3
+     - 14 min 46 s
+     - top-global-place 616 s, early-top 149 s; every step passed
 
-All four passed every step (8 in ci0, 10 from ci1 on). The flow is the longest chain: the partition's placement
+All five passed every step (8 in ci0, 10 from ci1 on). The flow is the longest chain: the partition's placement
 (about 110 s), the top's placement, the top's early checks (about 2 minutes) and the floorplan check. In ci1 the
 coverage checks kept the function runs going through the top's global placement, at the same priority, and CI took
 1 min 42 s longer than ci0. In ci2 they run at nice 15 and take the cores that the flow leaves idle; the top's
@@ -88,5 +92,5 @@ Function checks in ci3::
     bedale_ctp:      PASS design 14 of 14, bench 17 of 17 (115 s), coverage 3 of 3 (119 s), mutants 2 of 2 (461 s)
     bedale_ctp_eco1: PASS design 14 of 14, bench 17 of 17 (143 s), coverage 3 of 3 (150 s), mutants 2 of 2 (589 s)
 
-ci3 is 43 s shorter than ci0 on the same machine, so CI with coverage at both levels and the ECO's four-state check
-takes no longer than the CI that last landed in 834 s.
+ci3 is 43 s shorter than ci0 on the same machine, and ci4 2 min 59 s shorter, so CI with coverage at both levels and
+the ECO's four-state check takes no longer than the CI that last landed in 834 s.
