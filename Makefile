@@ -227,9 +227,9 @@ antenna-gds:
 	    $(ECO1_RESULTS)/6_final.odb || status=1; \
 	  exit $$status
 
-# The GDS antenna check on three small layouts (tests/antenna/): a long wire on
-# a gate, the same with a diode joined through met1, and with one joined only
-# through met3
+# The GDS antenna check on five small layouts (tests/antenna/): a long wire on
+# a gate, the same with a diode joined through met1, with one joined only
+# through met3, on a supply net, and with the gate inside a placed block
 antenna-test:
 	ANTENNA_TEST_DIR=$(BUILD)/antenna_test tests/antenna/run.sh
 

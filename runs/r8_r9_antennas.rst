@@ -92,11 +92,19 @@ The own GDS antenna check on r9's final GDS (13 minutes)::
     PASS  antenna bedale_ctp: no violation on signal nets on li1,mcon,met1,via,met2,via2,met3,via3,met4,via4,met5
     (8 components of VDD,VSS left out; 44 components within a tenth of their limit, the largest at 0.998 of it)
 
-No component that reaches into a partition from the top is among the 44 (r8 had 14 such within a tenth, 4 of them
-over). The largest ratios are top nets alone on met1 and met2, where the check and ``check_antennas`` agree: for
+The largest ratios are top nets alone on met1 and met2, where the check and ``check_antennas`` agree: for
 ``net12801``, 397.9 here and 397.87 in ``check_antennas -verbose`` on the database. Four lines are components of a
 partition's own wiring at up to 0.990 of the limit, with the same figures in r8, which the partition's own check
-passes; they are the same in each copy of the partition. On the partition's GDS alone the check passes with no line.
+passes; they are the same in each copy of the partition. On the partition's GDS alone the check passes, with those four lines within a tenth.
+
+This record first said that no component reaching into a partition from the top is among the 44. That was wrong, and
+was not measured: the check's lines did not then say which gates a component charges, and a net that joins a
+partition pin does not show whether its component on the listed layer reaches the partition's gate. The check now gives each component's gate area inside an SRAM or a
+partition apart (the field block_gate_um2 of its report), and run on r9's final GDS again (16 minutes, the same 44 lines) it finds one
+component with top wires that charges a gate inside a partition within a tenth of its limit: ``net11707`` on met3,
+366.7 against 400 (0.917), whose gate area of 0.4065 um2 is the top's ``place11719`` (0.2475) and the port buffer of
+``g_partition[1]``'s input ``busy_in[15]`` (0.159). The other top nets that join a partition pin among the 44
+(``net12801``, ``net11350``, ``net10610``, ``net10979``, up to 0.995) charge no gate inside it on the listed layer.
 
 Own checks of r9
 ----------------

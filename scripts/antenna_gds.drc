@@ -29,9 +29,15 @@
 # pin datatype counts as that metal. Gate: diff under poly. Diffusion joined to
 # a net: diff outside poly (taps are layer 65/44 and not counted).
 #
+# Blocks are the top cell's children, other than the kit's standard cells,
+# that hold gates: the SRAM macros and the hardened partitions. Of each
+# component's gate area, the part inside a block is given apart (block_gate_um2),
+# counted as a diode whose area raises the limit by 1e-9 an um2, which changes
+# no verdict.
+#
 # The report has one line per component of a signal net on a layer that is
 # over its limit (VIOLATION) or within a tenth of it (NEAR):
-#   VIOLATION|NEAR layer ratio limit gate_um2 metal_um2 diff_um2 x1 y1 x2 y2 probes
+#   VIOLATION|NEAR layer ratio limit gate_um2 metal_um2 diff_um2 block_gate_um2 x1 y1 x2 y2 probes
 # with the bounding box of the component's shapes on that layer (um) and up
 # to eight boxes of its largest shapes (x1,y1,x2,y2;...), a line
 #   SUPPLY n components of VDD,VSS left out
@@ -61,6 +67,17 @@ met5 = input(72, 20) + input(72, 16)
 gate = diff & poly
 sd = diff - poly
 
+# Gates inside the blocks: a box over each block cell, in that cell
+poly_index = source.layout.find_layer(66, 20)
+blocks = []
+source.cell_obj.each_child_cell do |index|
+  cell = source.layout.cell(index)
+  next if cell.name.start_with?("sky130_fd_sc_hd__")
+  blocks << cell.name if poly_index && !cell.bbox_per_layer(poly_index).empty?
+end
+block_gate = blocks.empty? ? gate - gate : gate & blocks.map { |name| extent(name) }.inject(:+)
+block_diode = [block_gate, 1e-9]
+
 metal_layers = {"li1" => li1, "mcon" => mcon, "met1" => met1, "via" => via, "met2" => met2, "via2" => via2,
                 "met3" => met3, "via3" => via3, "met4" => met4, "via4" => via4, "met5" => met5}
 
@@ -81,7 +98,10 @@ record = lambda do |name, errors, with_diffusion_only = false|
   errors.data.each do |polygon|
     props = {}
     polygon.properties.each { |k, v| props[k.to_s] = v }
-    diodes = props["adiodes"] ? [props["adiodes"]].flatten.map(&:to_f).sum : 0.0
+    # adiodes holds the diffusion's area, then the gate area inside blocks
+    areas = [props["adiodes"]].flatten.map(&:to_f)
+    raise "antenna_gds.drc: #{name}: a violation without its two diode areas: #{props.inspect}" unless areas.size == 2
+    diodes, inside = areas
     # the second check of a metal judges the components with diffusion; one
     # without any has its line from the first check
     next if with_diffusion_only && diodes == 0.0
@@ -93,7 +113,7 @@ record = lambda do |name, errors, with_diffusion_only = false|
     limit = limit.to_f / NEAR
     metal = props["ametal_eff"] || props["ametal"] || 0.0
     key = [name, props["ratio"].to_f.round(3), limit.to_f.round(3), props["agate"].to_f.round(6), metal.to_f.round(4),
-           diodes.round(6)]
+           diodes.round(6), inside.round(6)]
     found[key] ||= [RBA::Box.new, polygon, metal_layers[name], []]
     found[key][0] += polygon.bbox
     found[key][3] << polygon
@@ -101,14 +121,15 @@ record = lambda do |name, errors, with_diffusion_only = false|
 end
 
 connect(gate, poly)
+connect(block_gate, poly)
 connect(poly, licon)
 connect(sd, licon)
 connect(licon, li1)
-record.call("li1", antenna_check(gate, perimeter_only(li1, 0.1), 75.0 * NEAR, [sd, 450.0 * NEAR]))
+record.call("li1", antenna_check(gate, perimeter_only(li1, 0.1), 75.0 * NEAR, [sd, 450.0 * NEAR], block_diode))
 checked << "li1"
 
 connect(li1, mcon)
-record.call("mcon", antenna_check(gate, mcon, 3.0 * NEAR, [sd, 18.0 * NEAR]))
+record.call("mcon", antenna_check(gate, mcon, 3.0 * NEAR, [sd, 18.0 * NEAR], block_diode))
 checked << "mcon"
 
 metals = [[met1, "met1", 0.35, via, "via"], [met2, "met2", 0.35, via2, "via2"], [met3, "met3", 0.8, via3, "via3"],
@@ -117,12 +138,12 @@ below = mcon
 metals.each do |metal, name, thickness, cut, cut_name|
   connect(below, metal)
   side = perimeter_only(metal, thickness)
-  record.call(name, antenna_check(gate, side, 400.0 * NEAR, sd))
-  record.call(name, antenna_check(gate, side, 2600.0 * NEAR, [sd, 400.0 * NEAR]), true)
+  record.call(name, antenna_check(gate, side, 400.0 * NEAR, sd, block_diode))
+  record.call(name, antenna_check(gate, side, 2600.0 * NEAR, [sd, 400.0 * NEAR], block_diode), true)
   checked << name
   if cut
     connect(metal, cut)
-    record.call(cut_name, antenna_check(gate, cut, 6.0 * NEAR, [sd, 36.0 * NEAR]))
+    record.call(cut_name, antenna_check(gate, cut, 6.0 * NEAR, [sd, 36.0 * NEAR], block_diode))
     checked << cut_name
     below = cut
   end
@@ -138,7 +159,7 @@ supplies = ($supplies || "VDD,VSS").split(",")
 connect(met5, labels(72, 5))
 l2n = l2n_data
 supply_count = 0
-found.delete_if do |(name, ratio, limit, agate, metal, diodes), (box, polygon, layer, _boxes)|
+found.delete_if do |(name, ratio, limit, agate, metal, diodes, inside), (box, polygon, layer, _boxes)|
   trapezoids = polygon.decompose_trapezoids
   point = trapezoids.empty? ? polygon.bbox.center : trapezoids[0].bbox.center
   net = l2n.probe_net(layer.data, RBA::DPoint.new(point.x * 0.001, point.y * 0.001))
@@ -149,17 +170,18 @@ found.delete_if do |(name, ratio, limit, agate, metal, diodes), (box, polygon, l
 end
 
 File.open($out, "w") do |file|
-  found.each do |(name, ratio, limit, agate, metal, diodes), (box, _polygon, _layer, boxes)|
+  found.each do |(name, ratio, limit, agate, metal, diodes, inside), (box, _polygon, _layer, boxes)|
     # the boxes of the three largest shapes, by which antenna_names.py finds
     # the nets
     probes = boxes.sort_by { |p| -p.area }.first(3).map { |p| p.decompose_trapezoids.map(&:bbox) }.flatten
     probes = probes.sort_by { |b| -b.area }.first(8).map do |b|
       format("%.3f,%.3f,%.3f,%.3f", b.left * 0.001, b.bottom * 0.001, b.right * 0.001, b.top * 0.001)
     end
-    file.puts format("%s %s %.1f %.1f %.4f %.3f %.4f %.3f %.3f %.3f %.3f %s", ratio > limit ? "VIOLATION" : "NEAR",
-                     name, ratio, limit, agate, metal, diodes, box.left * 0.001, box.bottom * 0.001, box.right * 0.001,
-                     box.top * 0.001, probes.join(";"))
+    file.puts format("%s %s %.1f %.1f %.4f %.3f %.4f %.4f %.3f %.3f %.3f %.3f %s", ratio > limit ? "VIOLATION" : "NEAR",
+                     name, ratio, limit, agate, metal, diodes, inside, box.left * 0.001, box.bottom * 0.001,
+                     box.right * 0.001, box.top * 0.001, probes.join(";"))
   end
   file.puts "SUPPLY #{supply_count} components of #{supplies.join(',')} left out"
+  file.puts "BLOCKS #{blocks.empty? ? 'none' : blocks.join(',')}"
   file.puts "CHECKED #{checked.join(',')} VIOLATIONS #{found.count { |(_n, ratio, limit), _v| ratio > limit }}"
 end

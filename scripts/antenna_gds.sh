@@ -3,7 +3,9 @@
 # partitions (scripts/antenna_gds.drc), with the violating nets named from the
 # level's final database (scripts/antenna_names.py):
 #   scripts/antenna_gds.sh GDS TOP_CELL OUT_DIR DATABASE
-# Prints PASS with the layers checked, or FAIL with each violation. A missing
+# Prints PASS with the layers checked, or FAIL with each violation, and the
+# number of listed components whose wires of this level charge a gate inside a
+# block (an SRAM or a partition), with the largest ratio among them. A missing
 # file or tool, a KLayout error, a time-out or a report without its last line
 # fails.
 set -u -o pipefail
@@ -48,11 +50,12 @@ fi
 count=${BASH_REMATCH[1]}
 lines=$(grep -c '^VIOLATION ' "$out/antenna.txt")
 near=$(grep -c '^NEAR ' "$out/antenna.txt")
-others=$(grep -v -c -E '^(VIOLATION |NEAR |SUPPLY [0-9]+ components |CHECKED )' "$out/antenna.txt")
+others=$(grep -v -c -E '^(VIOLATION |NEAR |SUPPLY [0-9]+ components |BLOCKS |CHECKED )' "$out/antenna.txt")
 supply=$(grep -E '^SUPPLY [0-9]+ components ' "$out/antenna.txt")
-if [ "$lines" -ne "$count" ] || [ "$others" -ne 0 ] || [ -z "$supply" ]; then
-  echo "FAIL  antenna $top: the report has $lines violation lines for $count counted, $others unread lines and" \
-    "${supply:-no supply line}"
+blocks=$(sed -n 's/^BLOCKS //p' "$out/antenna.txt")
+if [ "$lines" -ne "$count" ] || [ "$others" -ne 0 ] || [ -z "$supply" ] || [ -z "$blocks" ]; then
+  echo "FAIL  antenna $top: the report has $lines violation lines for $count counted, $others unread lines," \
+    "${supply:-no supply line} and ${blocks:-no blocks line}"
   exit 1
 fi
 supply=${supply#SUPPLY }
@@ -74,15 +77,25 @@ fi
 listing() {
   grep "^NAMED $1 " "$out/names.txt" | sed -e "s/^NAMED $1 /      $2/"
 }
+# Components across a block's edge: wires of this level's database that charge
+# a gate inside a block (field 9, the gate area inside blocks, above 0)
+across="none"
+if [ $((count + near)) -gt 0 ]; then
+  across=$(awk '$1 == "NAMED" && $9 > 0 && !/no wire of this database/ { n++; r = $4 / $5; if (r > w) w = r }
+    END { if (n) printf "%d, the largest at %.3f of its limit", n, w; else print "none" }' "$out/names.txt")
+fi
+across="components with wires of this level on a gate inside a block ($blocks), over or within a tenth of their limit: $across"
 
 if [ "$count" -eq 0 ]; then
   echo "PASS  antenna $top: no violation on signal nets on $layers of $gds, flat through its macros" \
     "($supply; $near components within a tenth of their limit, the largest at $worst of it; $seconds s)"
+  echo "      $across"
   [ "$near" -eq 0 ] || listing NEAR "near: "
   exit 0
 fi
 echo "FAIL  antenna $top: $count violations on signal nets on $gds ($supply; largest at $worst of its limit;" \
-  "layer ratio limit gate_um2 metal_um2 diff_um2 box):"
+  "layer ratio limit gate_um2 metal_um2 diff_um2 block_gate_um2 box):"
+echo "      $across"
 listing VIOLATION ""
 [ "$near" -eq 0 ] || listing NEAR "near: "
 exit 1

@@ -26,16 +26,16 @@ dbu = block.getDbUnitsPerMicron()
 violations = []
 with open(os.environ["ANTENNA_REPORT"]) as report:
     for line in report:
-        if line.startswith("CHECKED ") or line.startswith("SUPPLY "):
+        if line.startswith(("CHECKED ", "SUPPLY ", "BLOCKS ")):
             continue
         fields = line.split()
-        if len(fields) != 12 or fields[0] not in ("VIOLATION", "NEAR"):
+        if len(fields) != 13 or fields[0] not in ("VIOLATION", "NEAR"):
             sys.exit(f"antenna_names.py: unreadable report line: {line.rstrip()}")
         layer = fields[1]
-        probes = [[round(float(value) * dbu) for value in probe.split(",")] for probe in fields[11].split(";")]
+        probes = [[round(float(value) * dbu) for value in probe.split(",")] for probe in fields[12].split(";")]
         if not probes or any(len(probe) != 4 for probe in probes):
             sys.exit(f"antenna_names.py: unreadable probe boxes: {line.rstrip()}")
-        violations.append((" ".join(fields[:11]), layer, probes, []))
+        violations.append((" ".join(fields[:12]), layer, probes, []))
 
 if violations:
     for net in block.getNets():

@@ -1,4 +1,4 @@
-# Two small layouts for the GDS antenna check (scripts/antenna_gds.drc), written
+# Small layouts for the GDS antenna check (scripts/antenna_gds.drc), written
 # here at test time: python3 layouts.py OUT_DIR
 #   bad.gds:  one transistor whose gate (0.15 x 0.5 um, 0.075 um2) is joined
 #             by li1, met1 and a via to an 80 um met2 wire: met2 side area
@@ -10,6 +10,9 @@
 #             must not count (the met2 ratio of bad.gds stands)
 #   supply.gds: bad.gds with the wire joined up to met5 under a VDD label:
 #             a supply's component, which the check leaves out and counts
+#   block.gds: bad.gds with the transistor and its stub up to met1 in a cell
+#             BLOCK that TOP places: the same violation, with the gate's
+#             0.075 um2 given as lying inside a block
 import os
 import sys
 
@@ -23,20 +26,25 @@ def layout(diode):
     ly = db.Layout()
     ly.dbu = 0.001
     top = ly.create_cell("TOP")
+    # the transistor and its stub, in a block of its own for block.gds
+    inner = top
+    if diode == "block":
+        inner = ly.create_cell("BLOCK")
+        top.insert(db.CellInstArray(inner.cell_index(), db.Trans()))
     layer = {name: ly.layer(number, 20 if not name.startswith(("licon", "mcon", "via")) else 44)
              for name, number in (("diff", 65), ("poly", 66), ("licon", 66), ("li1", 67), ("mcon", 67),
                                   ("met1", 68), ("via", 68), ("met2", 69), ("via2", 69), ("met3", 70),
                                   ("via3", 70), ("met4", 71), ("via4", 71), ("met5", 72))}
 
-    def box(name, x1, y1, x2, y2):
-        top.shapes(layer[name]).insert(db.Box(x1, y1, x2, y2))
+    def box(name, x1, y1, x2, y2, cell=top):
+        cell.shapes(layer[name]).insert(db.Box(x1, y1, x2, y2))
 
-    box("diff", 0, 0, 1000, 500)
-    box("poly", 425, -200, 575, 1200)
-    box("licon", 425, 900, 575, 1050)
-    box("li1", 400, 850, 600, 1100)
-    box("mcon", 425, 900, 575, 1050)
-    box("met1", 400, 850, 700, 1100)
+    box("diff", 0, 0, 1000, 500, inner)
+    box("poly", 425, -200, 575, 1200, inner)
+    box("licon", 425, 900, 575, 1050, inner)
+    box("li1", 400, 850, 600, 1100, inner)
+    box("mcon", 425, 900, 575, 1050, inner)
+    box("met1", 400, 850, 700, 1100, inner)
     box("via", 450, 900, 600, 1050)
     box("met2", 400, 850, 80400, 990)
     x = 80000
@@ -71,3 +79,4 @@ layout(None).write(os.path.join(out_dir, "bad.gds"))
 layout("met1").write(os.path.join(out_dir, "good.gds"))
 layout("met3").write(os.path.join(out_dir, "late.gds"))
 layout("supply").write(os.path.join(out_dir, "supply.gds"))
+layout("block").write(os.path.join(out_dir, "block.gds"))

@@ -192,8 +192,8 @@ and KLayout, with the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sra
 | `make xcheck` | the four-state check (Icarus, `tests/xcheck/`): no control output is unknown after reset, on the files of `design.json` (release 1.1's `rtl/`); `make eco1-xcheck` runs it on the ECO's patched copy (`eco/eco1/design.json`, written by `make eco1-src`) |
 | `make signoff` | rebuilds every level from a clean checkout to GDS, release 1.1's top and the ECO on it, runs `signoff` on `ctp_partition`, `bedale_ctp` and `bedale_ctp_eco1` and then the own checks on both tops (a few hours) |
 | `make own-checks` | the four-state check of `rtl/`, the antenna rules on each level's final GDS, flat timing, clock insertion and offsets, read-data hold, hold-buffer area and scan shift, and the hand-off tables in `build/own/handoff.rst`, then the same on the ECO's patched copy and top in `build/own_eco1` |
-| `make antenna-gds` | the antenna rules of the technology LEF on the final GDS of the partition, of release 1.1's top and of the ECO's top, flat through the SRAMs and partitions (`scripts/antenna_gds.drc` in KLayout), each violation named from the level's final database |
-| `make antenna-test` | that check on three small layouts written by `tests/antenna/layouts.py`: a long met2 wire on a gate fails, a diode joined through met1 clears it, one joined only through met3 does not |
+| `make antenna-gds` | the antenna rules of the technology LEF on the final GDS of the partition, of release 1.1's top and of the ECO's top, flat through the SRAMs and partitions (`scripts/antenna_gds.drc` in KLayout), each violation named from the level's final database, with the gate area that each listed component charges inside an SRAM or a partition and the largest ratio among those that reach such a gate from the level's own wires |
+| `make antenna-test` | that check on five small layouts written by `tests/antenna/layouts.py`: a long met2 wire on a gate fails, a diode joined through met1 clears it, one joined only through met3 does not, a supply net is left out and counted, and a gate inside a placed block is reported as such |
 | `make views` | the hand-off views of the top: GDS, LEF with the pins' antenna areas, a late and an early Liberty view for each corner, netlist, SPEF and SDC |
 | `make views-check` | one port of each interface on the top's Liberty views at ss and ff against flat timing of the routed top; fails where a view is optimistic by more than 1 ps |
 | `make top-eco` | the three passes of the repair stage on the routed top (make signoff runs it); `ECO_TRIM_LATE=1` on `make -C flow/bedale_ctp eco` adds the late-tap trial of run r2, off by default |
