@@ -48,7 +48,7 @@ mutants:
 coverage:
 	signoff run signoff/bedale_ctp.toml --only coverage -j $(CORES) --out $(BUILD)/signoff/coverage
 
-# Four-state simulation after reset, of release 1.1's RTL (design.json) and of
+# Four-state simulation after reset, of release 1.1.1's RTL (design.json) and of
 # ECO 1's patched copy (eco/eco1/design.json, written by make eco1-src; this
 # target does not write it, so that it never replaces a copy that a check reads)
 xcheck:
@@ -97,7 +97,7 @@ top-eco:
 	$(TOP_FLOW) eco ECO_VARIANT=eco ECO_SOURCE=$(TOP_PASS2)/6_1_fill.odb ECO_CLOCK=0
 	$(TOP_FLOW) eco_finish
 
-# ECO 1, the BCID offset, on release 1.1's final routed top
+# ECO 1, the BCID offset, on release 1.1.1's final routed top
 # The RTL and testbench patches are applied to a copy under build/, and the
 # ECO's synthesis runs as the flow variant eco1 on the patched copy; it is the
 # reference that the ECO's result is proved equal to. eco/eco1/delta.py maps
@@ -266,7 +266,7 @@ signoff-eco1: signoff-top
 	$(MAKE) eco1 PARTITION_VIEWS=6_final
 	signoff run signoff/bedale_ctp_eco1.toml -j $(CORES) --out $(BUILD)/signoff/bedale_ctp_eco1
 
-# The own checks on release 1.1's top and RTL and on the ECO's top and patched
+# The own checks on release 1.1.1's top and RTL and on the ECO's top and patched
 # RTL, each in a folder of its own; both run before either verdict counts
 own-checks:
 	status=0; XCHECK_DESIGN=design.json scripts/own_checks.sh || status=1; \

@@ -76,7 +76,7 @@ address  name         access  fields
 0x0009   BCID_OFFSET  R/W     [11:0] BCID of the crossing with the orbit strobe, reset 0. A value above 3563 in
                               bits 11:0 is refused (bad value) and the register keeps its value; bits 15:12 are
                               ignored. A write that is not refused unlocks the BCID. Added by ECO 1 (release
-                              1.2); in release 1.1 it reads 0.
+                              1.2); in release 1.1.1 it reads 0.
 =======  ===========  ======  ==================================================================================
 
 Bunch-group table

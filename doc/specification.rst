@@ -74,8 +74,8 @@ With an offset of 3563 the strobe's crossing gets 3563 and the next one 0.
 
 ``BCID_OFFSET`` came with ECO 1 (release 1.2). Release 1.1 gives the strobe's crossing BCID 0, expects the next
 strobe after BCID 3563, and has no register at 0x0009 (it reads 0 and ignores writes). With ``BCID_OFFSET`` at 0 and
-never written, release 1.2 behaves exactly as release 1.1, apart from the version in ``INFO``. Note that a write
-packet that runs across 0x0009 now writes ``BCID_OFFSET``, where release 1.1 ignored that word.
+never written, release 1.2 behaves exactly as release 1.1.1, apart from the version in ``INFO``. Note that a write
+packet that runs across 0x0009 now writes ``BCID_OFFSET``, where release 1.1.1 ignores that word.
 
 A write of ``BCID_OFFSET`` that is not refused unlocks the BCID, so that the next strobe locks it at the new value
 without an error. The write is applied at a ``clk_core`` edge W. For a packet whose CRC word moves at edge E, word
@@ -689,9 +689,9 @@ cells of the top's own and 3,848 in each partition, so seven partitions (about 3
 ECO 1 on the routed top
 -----------------------
 
-ECO 1 brings the BCID offset (see *BCID and orbit*) into release 1.1's final routed top without a new run of the
+ECO 1 brings the BCID offset (see *BCID and orbit*) into release 1.1.1's final routed top without a new run of the
 flow. The frozen RTL, testbench and scripts stay as they are, and the changes to the RTL and the testbench are patches
-that the build applies to a copy. Only the top changes. The partition is the same block as in release 1.1.
+that the build applies to a copy. Only the top changes. The partition is the same block as in release 1.1.1.
 
 No tool computes the functional patch. The ECO is a correction of the routed top's netlist, written by hand and
 proved by machine, in four steps.
@@ -798,8 +798,8 @@ Post-route repair
   run (trial 26 of the record c1) 27 pins stay over the slew limit at ss, which is why the level is not signed off.
 
 Sign-off
-  ``bedale_ctp_eco1`` has the top's limits. Its ``[frozen]`` table compares the result with release 1.1's final
+  ``bedale_ctp_eco1`` has the top's limits. Its ``[frozen]`` table compares the result with release 1.1.1's final
   routed top. The ports, pins, pin order, outline, placement and clock tree are kept, except the removed cells and
   the new clock sinks, which ``eco/eco1/frozen.py`` lists from the ECO's run. ``equiv`` compares the final netlist with the patched
   RTL's synthesis and ``rtl`` with the patched RTL. The ECO's own goals bound the cells added, removed, resized and
-  moved and the nets rerouted. The project's own checks run on the ECO's database as well as on release 1.1's.
+  moved and the nets rerouted. The project's own checks run on the ECO's database as well as on release 1.1.1's.

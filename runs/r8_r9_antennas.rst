@@ -104,7 +104,9 @@ partition apart (the field block_gate_um2 of its report), and run on r9's final 
 component with top wires that charges a gate inside a partition within a tenth of its limit: ``net11707`` on met3,
 366.7 against 400 (0.917), whose gate area of 0.4065 um2 is the top's ``place11719`` (0.2475) and the port buffer of
 ``g_partition[1]``'s input ``busy_in[15]`` (0.159). The other top nets that join a partition pin among the 44
-(``net12801``, ``net11350``, ``net10610``, ``net10979``, up to 0.995) charge no gate inside it on the listed layer.
+(``net12801``, ``net11350``, ``net10610``, ``net10979``, up to 0.995) charge no gate inside it on the listed layer. On r8's final GDS the same check (16 minutes) finds 17 components with
+top wires that charge a partition's gate over or within a tenth of their limit: the four violations above and 13
+more, from 0.904 to 0.998 of the limit (the record said 14 and 4 before this measurement).
 
 Own checks of r9
 ----------------

@@ -1,5 +1,5 @@
-# bedale_ctp_eco1: ECO 1 (the BCID offset) on release 1.1's final routed top
-# The [frozen] table compares the result with release 1.1's final routed top:
+# bedale_ctp_eco1: ECO 1 (the BCID offset) on release 1.1.1's final routed top
+# The [frozen] table compares the result with release 1.1.1's final routed top:
 # ports, pins, pin order, outline, placement and clock tree, except the swept
 # cells and the new registers. eco/eco1/frozen.py writes it from the ECO's run.
 include = ["signoff/bedale_ctp_eco1.limits.toml", "signoff/bedale_ctp_shared.toml", "signoff/bedale_ctp_eco1.frozen.toml"]

@@ -1,5 +1,5 @@
 {
-  "comment": "Ports of eco/eco1/delta.v and the nets and pins of release 1.1's routed netlist that they are. A tap reads a net (net: its name, pin: instance/pin of its driver). A pin port drives a register pin, and its old port reads the net that the pin had. A takeover port drives a net of the routed top whose driver moves to its old port. A register port is a new register's Q, and its d port drives its D. {k} runs over bits.",
+  "comment": "Ports of eco/eco1/delta.v and the nets and pins of release 1.1.1's routed netlist that they are. A tap reads a net (net: its name, pin: instance/pin of its driver). A pin port drives a register pin, and its old port reads the net that the pin had. A takeover port drives a net of the routed top whose driver moves to its old port. A register port is a new register's Q, and its d port drives its D. {k} runs over bits.",
   "taps": [
     {"port": "rx_apply", "ref": "pin:u_config.rx_state[1]$_DFF_PN0_/Q"},
     {"port": "rx_read", "ref": "pin:u_config.rx_state[5]$_DFF_PN0_/Q"},

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO 1 as a correction of release 1.1's routed netlist.
+"""ECO 1 as a correction of release 1.1.1's routed netlist.
 
 eco/eco1/delta.v gives each changed register its new next state from its old
 one, from nets of the routed top and from the new registers; eco/eco1/delta.json

@@ -1,4 +1,4 @@
-// ECO 1 as a change to release 1.1's routed netlist
+// ECO 1 as a change to release 1.1.1's routed netlist
 //
 // The patched RTL (eco/eco1/rtl.patch) changes the next state of 233 registers and adds 13.
 // This module gives each changed register its new next state from the old one, from nets that
@@ -9,7 +9,7 @@
 // anything (cones.py --check). The functions are those of the specification's section "BCID
 // and orbit" and of the configuration's status codes, written as corrections:
 //
-//   old_d   the register's next state in release 1.1 (the net on its D pin)
+//   old_d   the register's next state in release 1.1.1 (the net on its D pin)
 //   bc      bc_sampled, the enable of every S0 register
 //   strobe  bc && orbit_q: the strobe's crossing is taken into S0
 module eco1_delta (
@@ -26,7 +26,7 @@ module eco1_delta (
   input  logic        bcid_unlock,
   output logic [11:0] bcid_offset_d,
   output logic        bcid_unlock_d,
-  input  logic [11:0] staging_old,       // the staging data of release 1.1, before its buffers
+  input  logic [11:0] staging_old,       // the staging data of release 1.1.1, before its buffers
   output logic [11:0] staging_new,
   input  logic        refused_old_d,
   output logic        refused_d,
@@ -77,7 +77,7 @@ module eco1_delta (
   assign bcid_offset_d = offset_accept ? word_data : bcid_offset;
   assign bcid_unlock_d = offset_accept;
 
-  // Reads: 0x0009 returns the offset where release 1.1 read 0, and INFO reads version 2
+  // Reads: 0x0009 returns the offset where release 1.1.1 read 0, and INFO reads version 2
   // where it read 1 (bits 9 and 8 of the staging data). The staging data's if-chain tests
   // RX_DATA before RX_READ, and the state is one-hot after synthesis, so the correction keeps
   // that order: the proof compares every state of the registers, reachable or not.
@@ -104,7 +104,7 @@ module eco1_delta (
   assign refused_status_d = refused_status_old_d | {2{offset_bad && !refused}};
   assign header_d         = header_old_d | {3{offset_bad && !refused && word_last && !rx_read}};
 
-  // S0's BCID: the strobe's crossing gets the offset where release 1.1 gave 0
+  // S0's BCID: the strobe's crossing gets the offset where release 1.1.1 gave 0
   logic strobe;
 
   assign strobe = bc && orbit_q;

@@ -1,4 +1,4 @@
-# ECO 1 on release 1.1's final routed top: the cells of a correction (eco/eco1/delta.py's
+# ECO 1 on release 1.1.1's final routed top: the cells of a correction (eco/eco1/delta.py's
 # lists, or the first form's synthesized cones from eco/eco1/cones.py) in place of the old logic
 
 source $::env(SCRIPTS_DIR)/util.tcl

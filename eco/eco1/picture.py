@@ -1,5 +1,5 @@
 # Draws the shape list of eco/eco1/picture.tcl into a PNG: macros pale blue,
-# cells of release 1.1 grey, the input stage's BCID registers green, cells that
+# cells of release 1.1.1 grey, the input stage's BCID registers green, cells that
 # ECO 1 added red, with a 50 um grid
 import pya
 

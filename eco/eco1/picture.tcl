@@ -2,7 +2,7 @@
 # block and the first partition: the shapes of a window of the database go to a
 # list that eco/eco1/picture.py draws with KLayout.
 #   PICTURE_DB      the ECO's database
-#   PICTURE_START   release 1.1's final database (cells that are not in it are new)
+#   PICTURE_START   release 1.1.1's final database (cells that are not in it are new)
 #   PICTURE_IMAGE   the PNG to write
 #   PICTURE_WINDOW  x0 y0 x1 y1 in um (default 850 1250 1250 1650)
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Four-state simulation of bedale_ctp with the kit's cell and SRAM models (Icarus).
 # XCHECK_DESIGN names the design description whose RTL files are simulated:
-# design.json (release 1.1's rtl/) or eco/eco1/design.json (ECO 1's patched copy).
+# design.json (release 1.1.1's rtl/) or eco/eco1/design.json (ECO 1's patched copy).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${XCHECK_DIR:-$root/build/xcheck}
