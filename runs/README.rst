@@ -328,3 +328,25 @@ each run is in the file named in the first column.
      - 0
      - 180,046
      - 2,361 diodes, 40 antenna buffers
+   * - ``v1_views_writer.rst``
+     - top hand-off views
+     - 8c19a22
+     - views of r4's databases rebuilt with the new writer: 48 rows within 1 ps of flat timing (r4's own views up to 0.276 ns optimistic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``r10_release.rst`` (r10)
+     - both levels, 7 partitions, and ECO 1 on the top
+     - cb65667
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels (29 and 31 checks), --release PASS at both, own checks 20 of 20 on the release's levels, 19 of 20 on ECO 1's top (make exits 2), views check 48 rows; release 1.1.1; ECO 1 SIGNOFF OPEN (slack, electrical, record)
+     - 0 / 0
+     - +1.648 (top sign-off), +2.046 (partition)
+     - +0.033 (top, both modes), +0.175 (partition)
+     - 0
+     - 0 (no slew pin, no antenna net)
+     - 180,046 (top)
+     - 2,361 diodes, 40 antenna buffers

@@ -117,19 +117,19 @@ top register, ``u_log_fifo.entry[0][59]``, a log FIFO entry whose every path goe
 that ignores clock latency, so the path from it shows no clock tree. The report now reads such a register's clock path
 where a path to it is captured (``scripts/clock_report.tcl``), and the second run passed.
 
-======================================  ===========================================  ==============================
-check                                   ss_100C_1v60                                 ff_n40C_1v95
-======================================  ===========================================  ==============================
-flat setup, func / shift                +1.594 / +21.761 ns                          +3.256 / +23.390 ns
-flat hold, func / shift                 +0.313 / +0.313 ns                           +0.033 / +0.033 ns
-clk_core insertion, latest sink         3.311 ns (``g_partition[4]``), limit 3.5 ns  1.221 ns
-skew outside the groups                 0.532 ns (2.779 to 3.311, mean 3.071),       0.171 ns
+======================================  ======================================================  ======================
+check                                   ss_100C_1v60                                            ff_n40C_1v95
+======================================  ======================================================  ======================
+flat setup, func / shift                +1.594 / +21.761 ns                                     +3.256 / +23.390 ns
+flat hold, func / shift                 +0.313 / +0.313 ns                                      +0.033 / +0.033 ns
+clk_core insertion, latest sink         3.311 ns (``g_partition[4]``), limit 3.5 ns             1.221 ns
+skew outside the groups                 0.532 ns (2.779 to 3.311, mean 3.071),                  0.171 ns
                                         limit 0.6 ns
-bg_sram offset (target -1.00 / -0.40)   -1.114 to -0.952 ns                          -0.420 to -0.362 ns
-log_sram offset (target -0.30 / -0.12)  -0.412 to -0.209 ns                          -0.179 to -0.080 ns
+bg_sram offset (target -1.00 / -0.40)   -1.114 to -0.952 ns                                     -0.420 to -0.362 ns
+log_sram offset (target -0.30 / -0.12)  -0.412 to -0.209 ns                                     -0.179 to -0.080 ns
 hold buffers                            0.37% flat (2,097 of 564,947 um2)
 scan shift                              8 chains, 8,438 flops flat, every scan flop on a chain
-======================================  ===========================================  ==============================
+======================================  ======================================================  ======================
 
 Against r7, the flat setup at ss moves from +1.615 to +1.594 ns, the hold at ff from +0.027 to +0.033 ns, the latest
 sink from 3.325 to 3.311 ns and the skew from 0.530 to 0.532 ns. The routed top drawn from r9's GDS is
