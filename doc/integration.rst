@@ -2,25 +2,21 @@ Bedale-CTP integration notes
 ============================
 
 ``bedale_ctp`` is a hard block of 3095.80 x 2064.48 um in sky130hd. It holds eight SRAM macros, ``PARTITIONS`` copies
-of the hardened ``ctp_partition`` (seven in run r7) and 11,434 standard cells of its own (run r7), and its GDS already
+of the hardened ``ctp_partition`` (seven in run r10) and 11,514 standard cells of its own (run r10), and its GDS already
 contains the macros' and the partitions' layout. Signals are routed on met1 to met4 and the supply grid ends on met5.
 The abstract LEF obstructs met1 to met5 over the whole outline, so the chip routes no wire across the block. The
 function is in *Bedale-CTP specification* and every port and register in *Bedale-CTP interface*.
 
-The figures in these notes come from run r7, the release run of release 1.1, which ran ``make signoff`` from a clean
-checkout of the release commit 7547c69, signed off both levels and passed every own check. They are of its routed top
-after the repair stage and of its partition, except where a section names another run. Release 1.1's top breaks the
-antenna rule at four partition inputs; run r9 (*r8 and r9: antennas across the partition edge*) is the same design
-with the partition's abstract antenna areas corrected, and its top has 693 more antenna diodes and 40 antenna
-buffers, setup +1.648 ns and hold +0.033 ns in sign-off. The tables below were not written again from r9.
+The figures in these notes come from run r10, the release run of release 1.1.1, which ran ``make signoff`` from a
+clean checkout of the release commit cb65667, signed off both levels and passed every own check. They are of its
+routed top after the repair stage and of its partition, except where a section names another run.
 
 Pins
 ----
 
 Every signal pin sits on the die edge in one of six groups, placed next to the logic it serves. The counts, shapes and
-places below are read from the final database of run r4. The placed database of run r7 is the same file as r4's (equal
-md5 sums), and no later stage moves a pin. Coordinates are in um from the lower left corner of the die,
-along the edge.
+places below are read from the placed database of run r10, and no later stage moves a pin. Coordinates are in um from
+the lower left corner of the die, along the edge.
 
 =====  =====  ====  ===========================================================  ==================  =====  ============
 side   layer  pins  ports, in order along the edge                               place (um)          pitch  shape (um)
@@ -79,7 +75,7 @@ keeps every sink outside the groups from 0.3 ns ahead of the flat mean to 0.25 n
 pin is a tap of its own, and the partition's own tree follows it. The ``clk_ro`` tree is built by the flow's tree step
 from its pin on the south edge. ``scan_clk`` enters both trees through the test clock muxes.
 
-The insertion delays below are of run r7. The late arrivals are from our own flat timing of both levels, over the
+The insertion delays below are of run r10. The late arrivals are from our own flat timing of both levels, over the
 registers and partition flops outside the scheduled groups. The mean arrival is sign-off's. It lies midway between
 early and late arrival, averaged over the top's registers, and it is the reference of the port budgets.
 
@@ -87,18 +83,17 @@ early and late arrival, averaged over the top's registers, and it is the referen
 clock pin      place              late arrival at ss_100C_1v60,    late arrival at ff_n40C_1v95,    mean arrival, ss / ff
                                   mean (range)                     mean (range)
 =============  =================  ==============================  ==============================  ====================
-``clk_core``   north, x 1577.11   3.085 ns (2.795 to 3.325)       1.152 ns (1.057 to 1.232)       2.880 / 1.077 ns
-``clk_ro``     south, x 1534.79   not measured                    not measured                    2.094 / 0.739 ns
-``scan_clk``   north, x 1576.19   not measured                    not measured                    3.243 / 1.202 ns
+``clk_core``   north, x 1577.11   3.071 ns (2.779 to 3.311)       1.146 ns (1.050 to 1.221)       2.869 / 1.073 ns
+``clk_ro``     south, x 1534.79   not measured                    not measured                    2.087 / 0.736 ns
+``scan_clk``   north, x 1576.19   not measured                    not measured                    3.235 / 1.198 ns
                                                                                                   (shift mode)
 =============  =================  ==============================  ==============================  ====================
 
 The chip's own flops that talk to the block should be clocked when the block's registers are, so the chip's tree has
 to deliver ``clk_core`` to the block's pin early by the block's insertion, about 2.9 ns at ss and 1.1 ns at ff. The
-latest ``clk_core`` sink at ss (3.325 ns, a register of the log's write side) is within the 3.5 ns limit of the
-specification, and the skew outside the groups (0.530 ns) within its 0.6 ns limit. In release 1.0 (run r4) they were
-3.569 ns and 0.638 ns, and both limits were missed. The latest partition flop is one of ``g_partition[4]``, the
-partition furthest from the pin, at 3.298 ns.
+latest ``clk_core`` sink at ss (3.311 ns, a flop of ``g_partition[4]``, the partition furthest from the pin) is
+within the 3.5 ns limit of the specification, and the skew outside the groups (0.532 ns) within its 0.6 ns limit. The
+latest top register is a log FIFO entry, at 3.296 ns.
 
 Port budgets
 ------------
@@ -127,23 +122,23 @@ resets are asynchronous and reach only their synchronizers. Inside the block eac
 pin, without clock latency, and has no hold check.
 
 Every delay counts from the mean clock arrival at the block's registers, not from the clock pin. For example, data on
-``trig_in`` launched by a chip flop whose clock edge comes with the block's mean arrival (2.880 ns after the edge at
-the ``clk_core`` pin at ss, run r7) must reach the pin within 5.6 ns of that edge, and must not change before it. A
+``trig_in`` launched by a chip flop whose clock edge comes with the block's mean arrival (2.869 ns after the edge at
+the ``clk_core`` pin at ss, run r10) must reach the pin within 5.6 ns of that edge, and must not change before it. A
 chip that balances its tree to the block's register mean, as above, gets the budgets as they are.
 
 The Liberty views give the port checks against the clock pin and carry the tree as clock-tree-path arcs, so the chip's
 timing with the views needs no reference point. The budgets must not be read as counting from the pin. On views built
-from the databases of run r7, the hold check of ``trig_in[0]`` at ss wants its data to stay 1.958 ns past the
-``clk_core`` edge (rising pin; 1.856 ns for a falling one), counted from the ideal edge ahead of the clock pin's
-driving cell, which a minimum input delay of 0 counted from the pin would miss. At ff it is 0.824 ns (``make
-views-check``, r7).
+from the databases of run r10, the hold check of ``trig_in[0]`` at ss wants its data to stay 1.967 ns past the
+``clk_core`` edge (rising pin; 1.875 ns for a falling one), counted from the ideal edge ahead of the clock pin's
+driving cell, which a minimum input delay of 0 counted from the pin would miss. At ff it is 0.818 ns (``make
+views-check``, r10).
 
 Power
 -----
 
 The block has one supply pair: ``VDD`` and ``VSS`` at the pins, ``VPWR`` and ``VGND`` on the cells and ``vccd1`` and
 ``vssd1`` on the SRAMs, all joined in the grid. Met5 straps run from the west to the east die edge, and each strap end
-is a supply pin (run r4; the grid is built at the floorplan, and r7's placed database is the same file as r4's):
+is a supply pin (run r10's placed database; the grid is built at the floorplan):
 
 =====  ====  =======================  ==================================================================
 net    pins  layer and shape          place
@@ -157,8 +152,8 @@ VSS    150   met5, 1.6 x 1.6 um       75 on each of the west and east edges, y 2
 The chip's grid must continue every strap at both edges. The static IR-drop analysis of sign-off feeds the block at
 exactly these points, one source 0.5 um inside the edge at each strap end, and no supply enters anywhere else. The
 3% static drop per rail is shared between the levels: 2% inside the top and 1% inside each partition, with each SRAM
-taken at 5 mW. Sign-off of run r7 gave a power of 97.42 mW at tt, 72.64 mW of it in the SRAM and partition views,
-and a static drop of 0.26% (4.73 mV).
+taken at 5 mW. Sign-off of run r10 gave a power of 97.45 mW at tt, 72.64 mW of it in the SRAM and partition views,
+and a static drop of 0.26% (4.77 mV).
 
 Resets
 ------
@@ -194,9 +189,8 @@ Scan
 The block has eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by location after placement. Each clock has
 chains of its own, so no chain needs a lockup latch. Each core chain holds one partition, which enters the chain behind
 its select register (``u_config.reg_select[p]``). Every chain shifts on ``scan_clk`` (50 ns) with ``scan_mode`` and
-``scan_en`` high, and a load takes 1,184 cycles. The lengths and order below are of run r4 at seven partitions. The
-chains are stitched at placement, where r7's database is the same file as r4's, and the scan shift simulation of r7's
-final netlist gave the same lengths.
+``scan_en`` high, and a load takes 1,184 cycles. The lengths and order below are of the chains stitched at placement
+at seven partitions, and the scan shift simulation of run r10's final netlist gave the same lengths.
 
 =====  ============  =====  ==================  ==========================================================
 chain  tree          flops  partition           order
@@ -237,7 +231,7 @@ a packet in flight at ``rst_core_n``               expect no answer, and a waiti
 setting the BCID of the orbit strobe (ECO 1)       write ``BCID_OFFSET`` (0x0009), which unlocks the BCID; no
                                                    crossing is accepted from the write until two crossings after the
                                                    next strobe; a write packet across 0x0009 also writes it, where
-                                                   release 1.1 ignored that word
+                                                   release 1.1.1 ignores that word
 =================================================  ==================================================================
 
 A table write takes two configuration slots and a table read three, so a table write runs at one entry per two
@@ -249,38 +243,38 @@ Offset schedule and hold buffers
 --------------------------------
 
 ``make signoff`` and ``make own-checks`` write the offset schedule and hold-buffer tables of their run to
-``build/own/handoff.rst``. The tables below are those of the release run r7.
+``build/own/handoff.rst``. The tables below are those of the release run r10.
 
 The SRAM groups take their clock early by design. Each group's target is an offset of its mean arrival from the mean
 of the registers outside the groups, and every sink of the group must lie within 0.25 ns of the target and within
-1.5 ns of the register mean. The register mean was 3.085 ns at ss and 1.152 ns at ff. Latencies and offsets are in ns.
+1.5 ns of the register mean. The register mean was 3.071 ns at ss and 1.146 ns at ff. Latencies and offsets are in ns.
 
-.. table:: Offset schedule, release run r7
+.. table:: Offset schedule, release run r10
 
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
    group     corner        sinks  target latency  achieved latency  target offset  achieved offset  offset range (spread)     within 1.5 ns  within 0.25 ns
                                                                                                                               of the mean    of target
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
-   bg_sram   ss_100C_1v60  36     2.085           2.058             -1.000         -1.027           -1.151 to -0.958 (0.193)  PASS           PASS
-   log_sram  ss_100C_1v60  132    2.785           2.868             -0.300         -0.217           -0.365 to -0.077 (0.288)  PASS           PASS
-   bg_sram   ff_n40C_1v95  36     0.752           0.761             -0.400         -0.391           -0.434 to -0.366 (0.068)  PASS           PASS
-   log_sram  ff_n40C_1v95  132    1.032           1.058             -0.120         -0.093           -0.163 to -0.051 (0.112)  PASS           PASS
+   bg_sram   ss_100C_1v60  36     2.071           2.070             -1.000         -1.001           -1.114 to -0.952 (0.162)  PASS           PASS
+   log_sram  ss_100C_1v60  132    2.771           2.790             -0.300         -0.281           -0.412 to -0.209 (0.203)  PASS           PASS
+   bg_sram   ff_n40C_1v95  36     0.746           0.765             -0.400         -0.381           -0.420 to -0.362 (0.058)  PASS           PASS
+   log_sram  ff_n40C_1v95  132    1.026           1.030             -0.120         -0.117           -0.179 to -0.080 (0.099)  PASS           PASS
    ========  ============  =====  ==============  ================  =============  ===============  ========================  =============  ==============
 
-Every group meets its target at both corners. The east port registers carry no offset. In run r7 none of the 84 is in
-a group, and the furthest is 0.097 ns from the register mean at ss and 0.036 ns at ff, against a limit of 0.3 ns.
+Every group meets its target at both corners. The east port registers carry no offset. In run r10 none of the 84 is in
+a group, and the furthest is 0.076 ns from the register mean at ss and 0.031 ns at ff, against a limit of 0.3 ns.
 
 Hold buffers are the cells that hold repair inserted and the delay cells, and the standard-cell area leaves out the
 SRAMs, antenna diodes, taps, decaps and fill. The flat row counts the top's own cells and seven copies of the partition.
 
-.. table:: Hold-buffer area, release run r7
+.. table:: Hold-buffer area, release run r10
 
    ======================================  ============  ======================  ======  ========================  =====  ========
    level                                   hold buffers  hold-buffer area (um2)  cells   standard-cell area (um2)  share  under 8%
    ======================================  ============  ======================  ======  ========================  =====  ========
    ``ctp_partition``                       2             37.5                    3,905   55,829.8                  0.07%  PASS
-   ``bedale_ctp``, own cells               167           1,646.6                 11,434  172,556.7                 0.95%  PASS
-   flat, ``bedale_ctp`` and 7 partitions   181           1,909.4                 38,769  563,365.3                 0.34%  PASS
+   ``bedale_ctp``, own cells               186           1,834.3                 11,514  174,138.3                 1.05%  PASS
+   flat, ``bedale_ctp`` and 7 partitions   200           2,097.1                 38,849  564,946.9                 0.37%  PASS
    ======================================  ============  ======================  ======  ========================  =====  ========
 
 Views
@@ -319,7 +313,8 @@ the SRAMs. Every arc counts from the pin, after the chip's driver. The constrain
 (``sky130_fd_sc_hd__buf_4``) is kept on every input while the block is timed, including the clock pins, and its delay
 into the pin's capacitance is then taken off each arc, since the chip's timer adds that delay itself. The
 clock-to-output delays are set to those of flat timing at the constraints' load of 10 fF. At ss the driver takes
-0.031 ns early and 0.034 ns late into ``clk_core`` and 0.436 and 0.482 ns into ``clk_ro``, whose pin carries 0.146 pF.
+0.032 ns early and 0.035 ns late into ``clk_core`` and 0.454 and 0.501 ns into ``clk_ro``, whose pin carries 0.146 pF
+(run r10's views).
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
@@ -343,109 +338,35 @@ port                 side       clock     checks
 ``log_data[0]``      south out  clk_ro    late, early
 ===================  =========  ========  ===========
 
-Optimism of the views of run r4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The check was seen to fail on a copy of a run's views in which every value of the rising clock-to-output delay of
+``link_data[0]`` in the late ss view was 0.05 ns shorter: it failed on that row alone and ended with ``FAIL  views
+check: 1 of 48 rows optimistic by more than 0.001 ns, 0 rows without figures`` (record *v1: the hand-off views'
+writer*, which also gives how views written without the constraints' derates were up to 0.276 ns optimistic).
 
-The views that ``make views`` built in run r4 gave ``trig_in[0]`` a setup required time at ss of 13.800 ns at the pin,
-against 13.666 ns in flat timing, so the view was 0.134 ns optimistic. The flat path captures at
-``u_input_stage.trig_q[0]`` with a clock latency of 2.998 ns (early, derated), a setup time of 0.685 ns and 0.752 ns of
-data path from the pin (late, derated). The view's setup value for a falling pin was -1.665 ns.
-
-The cause is that ``write_timing_model`` sets the constraints' derates aside while it times the block, so the r4 views
-were timed without derates. The writer also dropped the clock pins' driving cell and kept that of the data pins. For
-this path the 0.134 ns is made up as follows.
-
-=======================================================================  ======
-effect on the required time of ``trig_in[0]`` at ss                      ns
-=======================================================================  ======
-clock tree to the register without its 5% early derate (5% of 3.123 ns)  +0.156
-data path without its 5% late derate (5% of 0.716 ns)                    +0.036
-driving cell of ``trig_in[0]`` counted into the setup value              -0.033
-clock pin without a driving cell, so the mux saw an ideal edge           -0.025
-total                                                                    +0.134
-=======================================================================  ======
-
-The same causes made the r4 views' hold required times 0.09 to 0.28 ns optimistic, and the late clock-to-output
-delays 0.01 to 0.03 ns short on ``clk_core`` and up to 0.26 ns short on ``clk_ro``, where the ideal edge hid most of
-the driver's slow edge into 0.146 pF. Flat timing also spreads a clock-to-output delay wider than the derates alone.
-At ss the early delay of ``log_data[0]`` is 4 ps shorter than its late delay scaled from 1.05 to 0.95, because the
-early edge out of the ``clk_ro`` mux is faster, and a single Liberty arc cannot hold both. That is why each corner now
-has a late and an early view.
-
-The fixed writer times the block twice. The first model, without derates, gives the form of every arc and the load
-tables of the outputs. The second is timed on an SDF of the block's own delays, early-derated as minimum and
-late-derated as maximum. It gives the setup and hold values, and on the same delays each output's early and late
-delay at the constraints' load sets the level of its tables in the early and late view. The driver delays are
-measured with each input net lumped as the chip's timer sees it, and taken off. The writer now also reads the views'
-own SPEF, where it used to extract the block with the platform's via resistances instead of the PDK's. The effect of
-that change alone was not measured. The views of run r4 were rebuilt with the fixed writer, in a work folder and from r4's final
-databases (top and partition), and ``make views-check`` passed all 48 rows. The largest remaining optimism is 0.6 ps,
-on the setup of ``link_busy[0]`` at ss. The table gives the worse edge of each row at both corners, with the figure of
-r4's own views for the same edge.
-
-.. table:: View against flat timing, databases of run r4 (ns)
-
-   ===================  =====  ============  ====  =======  =============  ========  ========  =========
-   port                 check  corner        edge  flat     rebuilt view   optimism  r4 view   r4
-                                                                                               optimism
-   ===================  =====  ============  ====  =======  =============  ========  ========  =========
-   ``trig_in[0]``       setup  ss_100C_1v60  fall  13.6662  13.6663        +0.0001   13.800    +0.134
-   ``trig_in[0]``       setup  ff_n40C_1v95  fall  12.7881  12.7881        +0.0001   12.839    +0.051
-   ``trig_in[0]``       hold   ss_100C_1v60  rise  2.3832   2.3829         +0.0003   2.125     +0.258
-   ``trig_in[0]``       hold   ff_n40C_1v95  rise  0.9681   0.9679         +0.0002   0.874     +0.094
-   ``link_busy[0]``     setup  ss_100C_1v60  fall  12.9585  12.9591        +0.0006   13.135    +0.177
-   ``link_busy[0]``     setup  ff_n40C_1v95  fall  12.5729  12.5732        +0.0003   12.636    +0.064
-   ``link_busy[0]``     hold   ss_100C_1v60  rise  1.9249   1.9250         -0.0001   1.666     +0.259
-   ``link_busy[0]``     hold   ff_n40C_1v95  rise  0.7919   0.7919         +0.0000   0.697     +0.094
-   ``link_data[0]``     late   ss_100C_1v60  rise  4.4279   4.4279         +0.0000   4.400     +0.028
-   ``link_data[0]``     late   ff_n40C_1v95  rise  1.5828   1.5828         +0.0000   1.574     +0.009
-   ``link_data[0]``     early  ss_100C_1v60  rise  4.0057   4.0057         +0.0000   3.981     -0.025
-   ``link_data[0]``     early  ff_n40C_1v95  rise  1.4320   1.4320         +0.0000   1.424     -0.008
-   ``cfg_in_data[0]``   setup  ss_100C_1v60  fall  12.4023  12.4027        +0.0004   12.600    +0.197
-   ``cfg_in_data[0]``   setup  ff_n40C_1v95  fall  12.3880  12.3881        +0.0002   12.458    +0.070
-   ``cfg_in_data[0]``   hold   ss_100C_1v60  rise  1.3512   1.3512         +0.0001   1.076     +0.276
-   ``cfg_in_data[0]``   hold   ff_n40C_1v95  rise  0.5924   0.5923         +0.0001   0.494     +0.099
-   ``cfg_out_data[0]``  late   ss_100C_1v60  rise  4.6964   4.6964         +0.0000   4.670     +0.027
-   ``cfg_out_data[0]``  late   ff_n40C_1v95  rise  1.6749   1.6749         +0.0000   1.667     +0.008
-   ``cfg_out_data[0]``  early  ss_100C_1v60  rise  4.2485   4.2486         -0.0000   4.225     -0.024
-   ``cfg_out_data[0]``  early  ff_n40C_1v95  rise  1.5153   1.5153         +0.0000   1.509     -0.007
-   ``log_data[0]``      late   ss_100C_1v60  rise  3.6715   3.6715         +0.0000   3.416     +0.256
-   ``log_data[0]``      late   ff_n40C_1v95  rise  1.2528   1.2528         +0.0000   1.202     +0.051
-   ``log_data[0]``      early  ss_100C_1v60  rise  3.3178   3.3178         +0.0000   3.090     -0.227
-   ``log_data[0]``      early  ff_n40C_1v95  rise  1.1325   1.1325         -0.0000   1.088     -0.045
-   ===================  =====  ============  ====  =======  =============  ========  ========  =========
-
-Setup and hold are required times at the pin and late and early are arrivals at the pin, all from the ideal clock
-edge ahead of the clock pin's driving cell. Optimism is positive where the view promises more than flat timing. The r4 figures come from the r4
-views with one library per corner, read for both late and early analysis, as they were built.
-
-The check was seen to fail on a copy of the rebuilt views in which every value of the rising clock-to-output delay
-of ``link_data[0]`` in the late ss view was 0.05 ns shorter. ``make views-check`` on the copy failed on that row alone
-(4.3754 ns in the view against 4.4279 ns flat, optimistic by 0.0525 ns) and ended with ``FAIL  views check: 1 of 48
-rows optimistic by more than 0.001 ns, 0 rows without figures``. It also failed on r4's own views, which have no early
-Liberty files, and on a copy without the setup arc of ``trig_in[0]`` at ff, where two rows had no path.
-
-The same check passed all 48 rows on the views of run r6 (commit 07850b2) and on those of the release run r7 (commit
-7547c69), which ``make views`` built with the new writer in each run's clone, with 0.6 ps as the largest optimism in
-both (the setup of ``link_busy[0]`` at ss, falling pin, in r7). ``make views`` took 1 min 45 s and ``make
-views-check`` 31 s on r7. The partition views inside the rebuilt top views are those of the same run, written by the
-old writer, and none of the checked ports reaches a partition. The typical corner's views were written but not checked. The partition's own
-abstracts, which the top's flow and sign-off read, are still written by the old writer and so carry no derate. Their
-clock tree lies about 6% below flat timing at ss (the top's clock schedule scales them for that), and the flat timing
-of the own checks, which reads the partition's netlist, is what covers the paths across its edge.
+On the views of run r10 the check passed all 48 rows, with 0.6 ps as the largest optimism (the setup of ``link_busy[0]`` at ss, falling pin).
+``make views`` took 1 min 55 s and ``make views-check`` 42 s. The partition views inside the top's views are
+those of the same run, and none of the checked ports reaches a partition. The typical corner's views are written but
+not checked. The partition's own abstracts, which the top's flow and sign-off read, are written by the flow's
+``write_timing_model`` and carry no derate. Their clock tree lies about 6% below flat timing at ss (the top's clock
+schedule scales them for that), and the flat timing of the own checks, which reads the partition's netlist, is what
+covers the paths across its edge.
 
 Limits of the sign-off
 ----------------------
 
-Both levels are signed off. Sign-off of run r7 ended SIGNOFF PASS for ``ctp_partition`` (28 checks) and for
-``bedale_ctp`` (30 checks, DRC, LVS, equivalence, antenna, electrical and slack among them), every own check passed,
-and ``signoff/pending`` holds no open item. Sign-off does not judge the flat clock insertion at every sink, the skew
-outside the groups, the offset schedule, the SRAM read-data hold, the hold-buffer share or the scan shift; the own checks do, and their
-figures are in these notes. The top's sign-off times the partitions through their own timing views, whose setup and
-hold values carry no internal derate; the own flat timing reads the partition's netlist and parasitics, and gives on
-the paths across the partitions' edge a setup slack of +4.393 ns at ss and a hold slack of +1.236 ns at ff in the ``func`` mode and
-+0.158 ns in the ``shift`` mode (run r7). Sign-off's DRC treats the SRAMs and the partition as black boxes inside the top (the
-partition passed its own DRC), and it does not check density.
+Both levels are signed off. Sign-off of run r10 ended SIGNOFF PASS for ``ctp_partition`` (29 checks) and for
+``bedale_ctp`` (31 checks, DRC, LVS, equivalence, antenna, electrical and slack among them), ``signoff run --release``
+passed at both levels, every own check passed, and ``signoff/pending`` holds rows of ECO 1's level only. Sign-off does
+not judge the flat clock insertion at every sink, the skew outside the groups, the offset schedule, the SRAM read-data
+hold, the hold-buffer share or the scan shift; the own checks do, and their figures are in these notes. Sign-off's
+antenna check reads each SRAM and partition through its LEF alone; the own check on the top's GDS, flat through them,
+found no component over its limit (the largest at 0.998 of it, a top net on met1), and among the components whose
+top wires reach a gate inside a partition the largest at 0.917 (``net11707`` on met3, the input ``busy_in[15]`` of
+``g_partition[1]``). The top's sign-off times the partitions through their own timing views, whose setup and hold
+values carry no internal derate; the own flat timing reads the partition's netlist and parasitics, and gives on the
+paths across the partitions' edge a setup slack of +4.348 ns at ss and a hold slack of +1.233 ns at ff in the
+``func`` mode and +0.168 ns in the ``shift`` mode (run r10). Sign-off's DRC treats the SRAMs and the partition as
+black boxes inside the top (the partition passed its own DRC), and it does not check density.
 
 The SRAMs have only a typical Liberty view, which the constraints derate by 10% at every corner. Every figure that rests
 on the SRAMs is therefore an estimate: the setup and hold of the paths into and out of the macros, the read-data hold
