@@ -8,7 +8,7 @@ The abstract LEF obstructs met1 to met5 over the whole outline, so the chip rout
 function is in *Bedale-CTP specification* and every port and register in *Bedale-CTP interface*.
 
 The figures in these notes come from run r10, the release run of release 1.1.1, which ran ``make signoff`` from a
-clean checkout of the release commit cb65667, signed off both levels and passed every own check. They are of its
+clean checkout of the release commit cb65667, signed off both levels and passed every own check of both. They are of its
 routed top after the repair stage and of its partition, except where a section names another run.
 
 Pins

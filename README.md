@@ -60,8 +60,9 @@ Release 1.1.1 is release 1.1's design (RTL, constraints, the partition's layout 
 the partition's abstract gives each input pin the gate area that the partition's own wires to it leave over, and an
 output its driver's diffusion only where the pin's layer joins it (`flow/common/abstract_antenna.py`), so that the
 top's flow repairs the antennas that cross the partition's edge; and `make own-checks` checks the antenna rules on
-each level's final GDS, flat through the SRAMs and partitions. Against release 1.1 the top has 2,361 antenna diodes
-(1,668) and 40 `buf_16` antenna buffers, and its cell area in sign-off is 180,046 um2 (176,731, +1.9%).
+each level's final GDS, flat through the SRAMs and partitions. The top has 2,361 antenna diodes and 40 `buf_16`
+antenna buffers (1,668 diodes and none in run r8, release 1.1's design rebuilt), and its cell area in sign-off is
+180,046 um2 (176,731 in r7, +1.9%).
 
 Release 1.1 (commit 7547c69, run r7) is not fit for hand-over: its top's GDS breaks the antenna rule at four
 partition inputs, which sign-off's antenna check does not see (*r8 and r9: antennas across the partition edge*).
